@@ -20,6 +20,14 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# Arrays become one register per element before synthesis can merge their
+# words into wide ones, so each flop keeps its element's name and the RTL
+# comparison matches them
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis with fast carry chains, no ABC pass before mapping
 set synth_args [list -top $design -noabc -extra-map +/choices/kogge-stone.v]
 if {$synth_flatten} { lappend synth_args -flatten }
