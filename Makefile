@@ -30,7 +30,7 @@ endef
 
 .PHONY: all part top part-synth part-floorplan part-pdn part-gpl part-place part-abstract \
   top-synth top-floorplan top-pdn top-gpl top-place \
-  check-floorplan check-floorplan-test ci ci-part-gpl ci-early ci-signoff cases clean
+  check-floorplan check-floorplan-test ci ci-part-gpl ci-early ci-signoff ci-coverage cases clean
 
 all: part top
 part: part-place part-abstract
@@ -120,6 +120,11 @@ ci-signoff:
 	signoff run signoff/evc_part.toml --only mutants -j $(THREADS) --out build/signoff/ci_part_mutants
 	signoff run signoff/evc_inter.toml --only mutants -j $(THREADS) --out build/signoff/ci_inter_mutants
 
+# From RTL freeze on, line and branch coverage of both benches
+ci-coverage:
+	signoff run signoff/evc_part.toml --only coverage --out build/signoff/ci_part_coverage
+	signoff run signoff/evc_inter.toml --only coverage --out build/signoff/ci_inter_coverage
+
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
@@ -131,6 +136,7 @@ clean:
 
 include flow/backend.mk
 include flow/backend_top.mk
+-include flow/flat.mk
 
 # The project's own checks on the final netlists, for what sign-off does not measure
 own-checks: $(PART)/final.odb $(TOP)/final.odb
@@ -141,6 +147,7 @@ own-checks: $(PART)/final.odb $(TOP)/final.odb
 	  --block-chains $(PART)/reports/scan_chains.txt --block-ports $(PART)/final.v
 	scripts/check_reset_x.sh
 	scripts/check_fill_latency.sh
+	python3 scripts/check_ir_sum.py
 
 # Every level from a clean checkout to GDS, its sign-off run and the own checks
 signoff: part-signoff top-signoff own-checks

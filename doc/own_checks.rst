@@ -5,8 +5,8 @@ Junagadh-MC Project Checks
 Most of the sign-off of Junagadh-MC is done by the ``signoff`` command. A few
 targets of the *Junagadh-MC Specification* are not measured by it, and the
 scripts under ``scripts/`` cover them: the threshold-voltage mix, the fill
-latency to row 4, a four-state simulation of the resets, and a shift through
-every scan chain. The floorplan targets are checked by a script of the flow.
+latency to row 4, a four-state simulation of the resets, a shift through
+every scan chain, and the static IR drop of both levels added per rail. The floorplan targets are checked by a script of the flow.
 
 Every script runs from the repository root, prints one line that starts with
 ``PASS`` or ``FAIL``, and exits non-zero on a failure. A check that cannot run
@@ -35,6 +35,9 @@ copy of its input under ``build/checks/`` and passes only if that copy fails.
        (at the top also ``--block-chains REPORT --block-ports NETLIST``)
      - every chain passes a random pattern in exactly its reported number of
        stages, with one inversion per stage
+   * - IR drop sum
+     - ``python3 scripts/check_ir_sum.py [--part REPORT] [--top REPORT]``
+     - partition drop plus top drop at most 3% on each rail
 
 Vt mix
 ======
@@ -173,6 +176,24 @@ ports are driven, because the top's chains hold flip-flops of both domains.
 The self-test builds a small netlist of kit scan flip-flops with four chains
 of 3 to 6 stages, which must pass, and a copy with the third link of one chain
 tied low, which must fail.
+
+IR drop sum
+===========
+
+Each level's sign-off run measures its own static drop against its share of
+the budget in the *Junagadh-MC Specification*, section Power (1% for the
+partition, 2% for the top). A cell inside a partition sees both drops, so
+the script reads the ``ir`` items of both sign-off reports
+(``build/signoff/evc_part/report.json`` and
+``build/signoff/evc_inter/report.json``), adds the worst drop of each rail,
+and fails if either sum is over 3%. The worst points of the two levels are
+not at the same place, so the sum is an upper bound. A missing report, a
+report without an ``ir`` check, a missing rail or an unparsed drop figure
+fails.
+
+The self-test writes three pairs of small reports: one within the limit,
+which must pass, one with a VDD sum of 3.1%, and one without a VSS figure,
+which must both fail.
 
 Results
 =======
