@@ -32,12 +32,13 @@ detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_repair.rpt -verbose
 
 # The fresh routes detour around the pin edge, so setup is repaired once
-# more on them; this touches few nets, which the incremental route takes
+# more on them. The partition is routed afresh after it (20 s): inside the
+# incremental route, repair_timing crashed (signal 11) once restoring the
+# guides had left pins uncovered (GRT-0304).
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_final.rpt
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_final.rpt -verbose
 check_placement -verbose
 global_connect
 
