@@ -99,6 +99,46 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - 0 (router and deck)
      - 7,806 (sign-off)
      - *Partition First Layout*
+   * - second layout, flow's final report
+     - ``evc_part``
+     - detailed route and extraction
+     - -29.2
+     - -77.4
+     - -4.3
+     - 0
+     - not run
+     - 16,561 (with the SRAMs)
+     - *Partition Second Layout*
+   * - first layout, sign-off run
+     - ``evc_inter``
+     - GDS and whole sign-off (stopped before drc reported)
+     - -34.4 (sign-off)
+     - -194.3
+     - -84.2 (sign-off)
+     - 0
+     - 0 (router); deck not reported
+     - 39,290 (partitions as macros)
+     - *Top Level: First Layout*
+   * - clean-clone build
+     - ``evc_part``
+     - global route (crashed)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - *Partition Second Layout*
+   * - first flat timing
+     - both
+     - timing only
+     - see record
+     - see record
+     - see record
+     - n/a
+     - n/a
+     - n/a
+     - *First Flat Timing*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%
