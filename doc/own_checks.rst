@@ -6,7 +6,8 @@ Most of the sign-off of Junagadh-MC is done by the ``signoff`` command. A few
 targets of the *Junagadh-MC Specification* are not measured by it, and the
 scripts under ``scripts/`` cover them: the threshold-voltage mix, the fill
 latency to row 4, a four-state simulation of the resets, a shift through
-every scan chain, and the static IR drop of both levels added per rail. The floorplan targets are checked by a script of the flow.
+every scan chain, the static IR drop of both levels added per rail, and flat
+timing across the hierarchy. The floorplan targets are checked by a script of the flow.
 
 Every script runs from the repository root, prints one line that starts with
 ``PASS`` or ``FAIL``, and exits non-zero on a failure. A check that cannot run
@@ -38,6 +39,10 @@ copy of its input under ``build/checks/`` and passes only if that copy fails.
    * - IR drop sum
      - ``python3 scripts/check_ir_sum.py [--part REPORT] [--top REPORT]``
      - partition drop plus top drop at most 3% on each rail
+   * - flat timing
+     - ``make flat-timing`` (``scripts/flat_timing.tcl``)
+     - setup and hold slack at least 0 in func and shift at SS and FF, with
+       both netlists and every copy's parasitics read
 
 Vt mix
 ======
@@ -194,6 +199,19 @@ fails.
 The self-test writes three pairs of small reports: one within the limit,
 which must pass, one with a VDD sum of 3.1%, and one without a VSS figure,
 which must both fail.
+
+Flat timing
+===========
+
+The script reads the top's and the partition's final netlists together in
+OpenSTA, the top's SPEF, and the partition's SPEF once for each copy at its
+instance, and times one mode at one corner with the top's SDC. It fails on a
+missing input, on a copy with more than 2% of its cells' drivers
+unannotated, on an unconstrained endpoint other than ``scan_out``, on an
+unparsed line of that report, and on negative setup or hold slack. It writes
+the worst slack at the endpoints of each copy and through each partition
+port group (see the run record *First Flat Timing*). The self-test (``make
+flat-timing-test``) reads ``u_part_3`` without its parasitics and must fail.
 
 Results
 =======
