@@ -2,15 +2,16 @@
 
 BACKEND_THREADS ?= 8
 KIT := $(FLOW_HOME)/platforms/asap7
-PART_STAGES := $(PART)/cts.odb $(PART)/grt.odb $(PART)/route.odb $(PART)/final.odb
+PART_STAGES := $(PART)/cts.odb $(PART)/grt.odb $(PART)/route.odb $(PART)/eco.odb $(PART)/final.odb
 
 $(PART_STAGES) $(PART_VIEWS): THREADS = $(BACKEND_THREADS)
 
-.PHONY: part-cts part-grt part-route part-final part-gds part-picture part-views part-signoff
+.PHONY: part-cts part-grt part-route part-eco part-final part-gds part-picture part-views part-signoff
 
 part-cts: $(PART)/cts.odb
 part-grt: $(PART)/grt.odb
 part-route: $(PART)/route.odb
+part-eco: $(PART)/eco.odb
 part-final: $(PART)/final.odb
 part-gds: $(PART)/final.gds
 part-picture: $(PART)/final.png
@@ -25,7 +26,13 @@ $(PART)/grt.odb: $(PART)/cts.odb flow/grt.tcl $(PART_DEPS)
 $(PART)/route.odb: $(PART)/grt.odb flow/route.tcl $(PART_DEPS)
 	$(call openroad,evc_part,route,flow/route.tcl)
 
-$(PART)/final.odb: $(PART)/route.odb flow/finish.tcl $(PART_DEPS)
+# Slew, setup and hold repair on the routed database, in three sessions
+$(PART)/eco.odb: $(PART)/route.odb flow/eco.tcl $(PART_DEPS)
+	$(call openroad,evc_part,eco_extract,flow/eco.tcl,ECO_STEP=extract)
+	$(call openroad,evc_part,eco_repair,flow/eco.tcl,ECO_STEP=repair)
+	$(call openroad,evc_part,eco_route,flow/eco.tcl,ECO_STEP=route)
+
+$(PART)/final.odb: $(PART)/eco.odb flow/finish.tcl $(PART_DEPS)
 	$(call openroad,evc_part,finish,flow/finish.tcl)
 
 # GDS from the final DEF, the kit's cells kept as instances; the SRAM

@@ -20,6 +20,9 @@ set slvt_max_share 0.25
 # Floorplan
 set fp_utilization 0.53
 set fp_aspect 1.4
+# The outline was set from the first synthesis (plan, Floorplan) and the top
+# is floorplanned around it, so later netlists keep it: 181.872 x 130.140 um
+set fp_outline {181.872 130.140}
 set fp_core_margin 1.08
 set fp_spine_edge right
 set fp_middle_band 30.0
@@ -89,3 +92,12 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Views for the top
 set abstract_stage final
+
+# ECO on the routed database. Repair runs on extracted parasitics, so the
+# hold margin is the 5 ps that flat timing of the top costs, plus 3 ps for
+# the nets that the ECO routes afresh.
+set eco_slew_margin 15
+set eco_cap_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 8
+set finish_stage eco

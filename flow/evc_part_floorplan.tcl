@@ -38,6 +38,14 @@ set core_width [expr {ceil($core_area / $core_height / (8 * $site_width)) * 8 * 
 set margin $fp_core_margin
 set width [expr {$core_width + 2 * $margin}]
 set height [expr {$core_height + 2 * $margin}]
+# A fixed outline, once the top is floorplanned around it, wins over the
+# estimate; the utilization then follows the netlist
+if {[info exists fp_outline]} {
+  puts [format "outline from the cell area would be %.3f x %.3f um" $width $height]
+  lassign $fp_outline width height
+  set core_width [expr {$width - 2 * $margin}]
+  set core_height [expr {$height - 2 * $margin}]
+}
 initialize_floorplan -die_area "0 0 $width $height" -site $site \
   -core_area "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"
 source $platform_dir/openRoad/make_tracks.tcl

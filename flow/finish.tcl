@@ -1,7 +1,8 @@
 # Fill, final database and netlist, then timing on extracted parasitics
 source flow/load.tcl
 source flow/report.tcl
-read_db $out_dir/route.odb
+# A level with an ECO stage finishes its database
+read_db $out_dir/[expr {[info exists finish_stage] ? $finish_stage : "route"}].odb
 
 filler_placement $fill_cells
 check_placement -verbose

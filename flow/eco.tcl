@@ -1,0 +1,115 @@
+# ECO on the routed database: slew, setup and hold repair on extracted parasitics
+source flow/load.tcl
+source flow/report.tcl
+set step $::env(ECO_STEP)
+
+proc report_eco {label} {
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts [format "eco %-8s setup WNS %6.1f ps  TNS %8.1f ps  hold WNS %6.1f ps  slew pins %3d  cap pins %3d  cells %d" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $cap [llength [[ord::get_db_block] getInsts]]]
+}
+
+# Parasitics of a database, then the constraints, so that the port budgets
+# count from the extracted mean arrival
+proc read_extracted {spef} {
+  global corners
+  foreach corner $corners { read_spef -corner $corner $spef }
+  set ::clock_tree_built 1
+  read_constraints
+  foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+# Each step runs in a session of its own (ECO_STEP). Extraction drops the
+# router's patches from the wires, and the detailed router then read the
+# whole block as 650,000 violations, so the repair starts from a database
+# that was never extracted.
+if {$step eq "extract"} {
+  read_db $out_dir/route.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/eco_before.spef
+
+} elseif {$step eq "repair"} {
+  read_db $out_dir/route.odb
+  set block [ord::get_db_block]
+  read_extracted $out_dir/eco_before.spef
+  report_eco before
+
+  set placed {}
+  foreach inst [$block getInsts] { dict set placed [$inst getName] [[$inst getMaster] getName] }
+
+  remove_fillers
+  set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
+  global_route -start_incremental
+
+  # Nets that the repairs change are estimated on their global routes, and
+  # the rest keep their extracted values
+  estimate_parasitics -global_routing
+  foreach corner $corners { read_spef -corner $corner $out_dir/eco_before.spef }
+
+  # Slew and capacitance first: the long nets from the fill and job input
+  # buffers and to the output port buffers are resized or split here
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  report_eco design
+
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+
+  # Scan shift: the chains' hold paths are timed only with scan_en free. Setup
+  # is held at the functional margin, which is far inside the shift period.
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_mode]
+  puts [format "eco shift hold WNS %6.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent
+  puts [format "eco shift hold WNS %6.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+  set_dont_use $hold_cells
+  report_eco repair
+
+  # Legalize only the new and resized cells around the others
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $placed $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # The block is routed afresh from the new global routes. Routed over the
+  # old wires, the changed nets took an hour, and the router stopped in its
+  # third pass on pins of untouched nets that had no access point left
+  # (DRT-1231), in two runs with different sets of nets taken out.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+  global_connect
+
+  write_db $out_dir/eco_repair.odb
+
+} elseif {$step eq "route"} {
+  # Detailed route
+  read_db $out_dir/eco_repair.odb
+  detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $drt_end_iteration \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} { error "unrouted nets remain" }
+  write_db $out_dir/eco.odb
+
+  # Extracted again, for the stage report
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/eco.spef
+  read_extracted $out_dir/eco.spef
+  report_eco after
+  report_stage eco
+}
