@@ -92,7 +92,10 @@ if {$step eq "extract"} {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
 
-  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+  # The incremental route can leave overflow where repair added cells at the
+  # pin edge (GRT-0116), so the block is routed globally afresh (20 s)
+  global_route -end_incremental -allow_congestion
+  global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
   global_connect
 
   write_db $out_dir/eco_repair.odb
