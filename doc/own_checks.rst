@@ -210,8 +210,59 @@ missing input, on a copy with more than 2% of its cells' drivers
 unannotated, on an unconstrained endpoint other than ``scan_out``, on an
 unparsed line of that report, and on negative setup or hold slack. It writes
 the worst slack at the endpoints of each copy and through each partition
-port group (see the run record *First Flat Timing*). The self-test (``make
+port (see the run record *First Flat Timing*). The self-test (``make
 flat-timing-test``) reads ``u_part_3`` without its parasitics and must fail.
+
+In func mode the script also writes ``ports.tsv``, the worst setup and hold
+path through every bit of every partition port in every copy. Each port of
+each copy gets one path search through its pins, and a bit takes the worst
+path that crosses it. We don't use the slack stored at the pins, because
+with reconvergence pessimism removal OpenSTA's required times at inner pins
+read up to 75 ps better than the paths it reports through them. As a check,
+the middle bit of every bus is searched on its own, and the script fails
+if that search finds another slack.
+
+The edge of the partition is taken at the net that crosses it, which counts
+as outside in both directions. For an input that is the arrival at the first
+cell inside, and for an output the required time at the driver inside. Both
+times count from the copy's register nearest its mean clock arrival, early
+or late as the partition's own constraints count their port delays, so the
+outside share compares directly with the budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - input
+     - output
+   * - outside share used, setup
+     - arrival at the pin minus the late reference clock
+     - period minus setup uncertainty minus (required time at the pin
+       minus the early reference clock)
+   * - inside share used, setup
+     - period minus setup uncertainty minus outside share minus slack
+     - the same
+   * - outside share used, hold
+     - arrival at the pin minus the early reference clock
+     - hold uncertainty minus (required time at the pin minus the late
+       reference clock)
+
+An outside share over its ``input_ns`` or ``output_ns`` maximum, or a hold
+share below the minimum of 0, misses the budget even where the flat path
+has slack left.
+
+``make flat-port-table`` (``scripts/flat_port_table.tcl``) joins the SS
+table for setup and the FF table for hold into one CSV, with each bit's
+budget from ``signoff/evc_part.toml`` and the period and uncertainties from
+the partition's limits. It fails when a copy, a port bit of the partition
+netlist or a figure is missing. The only rows allowed without figures are
+``clk``, the inputs that the sign-off configuration lists as unread,
+``scan_en``, ``scan_mode`` and ``scan_out`` (held or gated in func), and
+the setup of ``scan_in`` (no setup check in func). The CSV is written only
+when every row is complete. The self-test (``make flat-port-table-test``)
+joins the tables of the last run three times: whole, which must pass,
+without the FF rows of ``u_part_5``, and without the SS row of
+``u_part_2/job_data[40]``, both of which must fail.
 
 Results
 =======
