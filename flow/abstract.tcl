@@ -21,5 +21,9 @@ if {$view eq "lef"} {
   } else {
     estimate_parasitics -placement
   }
+  # The functional constraints hold the scan controls, which would leave the
+  # model without the scan arcs that the top's shift mode times (scan_in
+  # setup, clock to scan_out); the top's own case analysis picks the mode
+  unset_case_analysis [get_ports $case_ports]
   write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
 }
