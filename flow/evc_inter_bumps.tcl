@@ -18,18 +18,29 @@ proc straps {net_name} {
   return [lsort -real -index 0 $found]
 }
 
-# Each rail's bumps lie on a square grid of the bump pitch over every other
-# strap, VSS offset from VDD by half a pitch both ways. A bump feeds every
-# point of its strap under the pad, since one point a bump overstates the
-# drop on the thin M9.
+# Each rail's bumps lie on a square grid of the bump pitch over every few
+# straps. The VDD columns start at the strap nearest bump_column_x and the
+# VSS columns lie bump_vss_dx east of them, half a pitch north. A bump
+# feeds every point of its strap under the pad, since one point a bump
+# overstates the drop on the thin M9.
+proc nearest_strap {found x} {
+  set best 0
+  for {set i 1} {$i < [llength $found]} {incr i} {
+    if {abs([lindex $found $i 0] - $x) < abs([lindex $found $best 0] - $x)} { set best $i }
+  }
+  return $best
+}
 set lines {}
+set vdd_straps [straps VDD]
+set column_x [lindex $vdd_straps [nearest_strap $vdd_straps $bump_column_x] 0]
 foreach net {VDD VSS} shift {0 1} {
   set found [straps $net]
   set strap_pitch [expr {[lindex $found 1 0] - [lindex $found 0 0]}]
   set every [expr {round($bump_pitch / $strap_pitch)}]
+  set start [expr {[nearest_strap $found [expr {$column_x + $shift * $bump_vss_dx}]] % $every}]
   set points {}
   set bumps 0
-  for {set i $shift} {$i < [llength $found]} {incr i $every} {
+  for {set i $start} {$i < [llength $found]} {incr i $every} {
     lassign [lindex $found $i] x bottom top
     set first [expr {$bottom + $bump_pad / 2 + $shift * $bump_pitch / 2}]
     for {set y $first} {$y <= $top - $bump_pad / 2} {set y [expr {$y + $bump_pitch}]} {

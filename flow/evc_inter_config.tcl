@@ -50,13 +50,19 @@ set fp_pin_layers {M5 M7}
 set fp_block_halo 1.08
 
 # Power grid: M1 and M2 rails, M5 and M6 straps in the spine, M7 over the
-# whole die and onto the partitions' M6 pins, M8 and M9 mesh
+# spine and the channels and a finer M7 of the partitions' own on their M6
+# pins, M8 and M9 mesh. The partitions' current must spread sideways to the
+# bumps on M8 alone (M7 and M9 run north-south), so M8 is as dense as its
+# 2 um width limit and 1 um wide-metal spacing allow. M9's pitch is a
+# seventh of the bump pitch, so that every seventh strap carries bumps.
 set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5}
 set pdn_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0}
-set pdn_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set pdn_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set pdn_cut_pitch_m6_m7 {0.34 0.08}
+set pdn_partition_m7 {-width 0.544 -spacing 0.192 -pitch 5.4}
+set pdn_m8 {-width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0}
+set pdn_m9 {-width 1.8 -spacing 1.771 -pitch 7.143 -offset 1.156}
+# V6 cuts 45 nm apart, as the deck wants; pdngen's own arrays put them 34 nm apart
+set pdn_cut_pitch_m6_m7 {0.078 0.078}
 set pdn_cut_pitch_m8_m9 0.114
 set pdn_check_args {-dont_require_terminals}
 
@@ -117,9 +123,15 @@ set drt_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Bump sites for sign-off's IR: each rail on a 50 um grid over the M9 straps,
-# a 16 um pad fed along its strap at 4 um steps
+# Bump sites for sign-off's IR: each rail on a 50 um grid over the M9
+# straps, a 16 um pad fed along its strap at 4 um steps. VDD and VSS bumps
+# share a column on neighbouring straps, VSS half a pitch north. A column
+# runs 4 um west of the west partitions' centre line, and so 4 um east of
+# the east ones' (their centres lie 241.9 um apart), because the drop is
+# worst where a partition's current gathers.
 set bump_layer M9
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_point_step 4.0
+set bump_column_x 87.952
+set bump_vss_dx 3.571

@@ -23,9 +23,18 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch_m8_m9
 
-# Partitions: the M7 straps above join their M6 pins
+# Partitions: M7 straps of their own join the M6 pins to the mesh, and
+# the core grid's M7 stops at them. Sign-off's solver draws each copy's
+# whole current at its centre, so a VDD and VSS pair straddles the centre
+# line and the rest follow at the same pitch.
+set part [[ord::get_db] findMaster [lindex $blocks 0]]
+set part_middle [expr {[$part getWidth] / [[ord::get_db_block] getDbUnitsPerMicron] / 2.0}]
+set pair [expr {[dict get $pdn_partition_m7 -width] + [dict get $pdn_partition_m7 -spacing]}]
+set partition_offset [expr {fmod($part_middle - $pair / 2, [dict get $pdn_partition_m7 -pitch])}]
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $blocks -halo {1 1 1 1}
+add_pdn_stripe -grid partition -layer M7 {*}$pdn_partition_m7 -offset $partition_offset -starts_with POWER
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $pdn_cut_pitch_m6_m7
+add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
