@@ -272,6 +272,28 @@ delay_tree aclk_registers [tree_root $aclk_net] crossing_latency {mean_clock_arr
 fence_new_cells
 detailed_placement
 
+# The top's own scan outputs get their port buffers here, because
+# buffer_ports skips ports that case analysis holds constant. Those of the
+# partitions have theirs from placement.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set port_net [$bterm getNet]
+  set driver [$port_net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set net [odb::dbNet_create $block scan_out_${index}_gated]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] output_scan_out_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  puts "scan_out\[$index\]: port buffer added"
+}
+
 # The scan enable reaches every flop from one port buffer. Case analysis
 # hides it from repair, so it is lifted while the net gets its buffer tree.
 estimate_parasitics -placement
