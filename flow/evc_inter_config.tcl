@@ -100,6 +100,14 @@ set cts_clock_wire_length 60
 # (0.65); BUFx4f scales by 0.60 and left aclk 35 ps off clk at one corner.
 set cts_delay_buffer BUFx16f_ASAP7_75t_L
 set cts_balance_stages 60
+# Delay of one such buffer in front of a branch of the register tree at SS,
+# driving that branch's buffer alone
+set cts_branch_step 15.0
+# Registers this near the north edge may be balanced this much later than
+# the rest. A lead of 40 ps left them 75 ps after the mean arrival, since
+# the rest spread below their branch's latest register, so none is given.
+set cts_north_reach 40.0
+set cts_north_lead 0.0
 set cts_setup_margin 10
 set cts_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

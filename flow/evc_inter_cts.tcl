@@ -233,6 +233,131 @@ foreach pass {1 2 3} {
   estimate_parasitics -placement
 }
 
+# The tree builder leaves the registers at the north end of the spine up
+# to 250 ps after those at the south end, while every port register must
+# lie within 50 ps of the mean. The late end sets the pace: each branch of
+# the register tree is delayed, as near the root as it can be, until its
+# latest register reaches the latest registers' arrival. The delay goes in
+# front of the branch's buffer, or of its clock gate. The registers at the
+# north edge stay that much later than the rest, inside the port window,
+# because their inputs (pred_ready, and rst_n from the south edge) are timed
+# from the mean arrival and have the longest way to go.
+proc branch_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend children [list $iterm [$output getNet]] }
+    } elseif {[string match ICG* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+      set gated [[$inst findITerm GCLK] getNet]
+      if {$gated ne "NULL"} { lappend children [list $iterm $gated] }
+    }
+  }
+  return $children
+}
+
+# Latest arrival in a branch, at the north edge and elsewhere
+proc branch_latest {net corner} {
+  global branch_north branch_rest sink_latencies north_y dbu
+  set north -1e9
+  set rest -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set latency [iterm_latency $iterm $corner]
+    lappend sink_latencies $latency
+    lassign [[$iterm getInst] getLocation] x y
+    if {$y > $north_y} {
+      set north [expr {max($north, $latency)}]
+    } else {
+      set rest [expr {max($rest, $latency)}]
+    }
+  }
+  foreach child [branch_children $net] {
+    lassign [branch_latest [lindex $child 1] $corner] child_north child_rest
+    set north [expr {max($north, $child_north)}]
+    set rest [expr {max($rest, $child_rest)}]
+  }
+  set branch_north([$net getName]) $north
+  set branch_rest([$net getName]) $rest
+  return [list $north $rest]
+}
+
+# Delay that a branch can take: the least room of its registers
+proc branch_room {name target} {
+  global branch_north branch_rest cts_north_lead
+  return [expr {min($target - $branch_north($name), $target - $cts_north_lead - $branch_rest($name))}]
+}
+
+proc plan_branch_delays {net target step added} {
+  global branch_plan
+  foreach child [branch_children $net] {
+    lassign $child input child_net
+    set here $added
+    set room [branch_room [$child_net getName] $target]
+    if {$room < 1e8} {
+      set count [expr {int(floor(($room - $added) / $step + 0.25))}]
+      if {$count > 0} {
+        lappend branch_plan [list [[$input getInst] getName]/[[$input getMTerm] getName] $count \
+          [$child_net getName] $room $added]
+        set here [expr {$added + $count * $step}]
+      }
+    }
+    plan_branch_delays $child_net $target $step $here
+  }
+}
+
+set north_y [expr {[[$block getDieArea] yMax] - round($cts_north_reach * $dbu)}]
+set corner [lindex $corners 0]
+set root_net [[[$block findInst clkbuf_0_clk] findITerm Y] getNet]
+# The first pass aims short with a longer step, and each later one takes
+# the step measured on the branches that the pass before delayed alone
+set step [expr {1.3 * $cts_branch_step}]
+set branch_plan {}
+foreach pass {1 2 3 4} {
+  array unset branch_north
+  array unset branch_rest
+  set sink_latencies {}
+  branch_latest $root_net $corner
+  set sorted [lsort -real $sink_latencies]
+  set target [lindex $sorted [expr {int(0.995 * ([llength $sorted] - 1))}]]
+  set measured {}
+  foreach entry $branch_plan {
+    lassign $entry pin count net_name before added
+    if {$added == 0 && [info exists branch_north($net_name)]} {
+      lappend measured [expr {($before - [branch_room $net_name $previous_target]) / $count}]
+    }
+  }
+  if {[llength $measured]} { set step [expr {max(5.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}] }
+  if {$pass == 1} { set first_target $target }
+  # The target stays where the first pass found it, so that overshoot does not creep
+  set target $first_target
+  set previous_target $target
+  puts [format "branch balancing pass %d: registers %.1f to %.1f ps, target %.1f ps, %.1f ps a stage" \
+    $pass [lindex $sorted 0] [lindex $sorted end] $target $step]
+  set branch_plan {}
+  plan_branch_delays $root_net $target $step 0.0
+  if {![llength $branch_plan]} break
+  set stages 0
+  foreach entry $branch_plan {
+    lassign $entry pin count
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $cts_delay_buffer -load_pins [get_pins $pin] \
+        -buffer_name clk_branch_delay -net_name clk_branch_delay_net
+      incr stages
+    }
+  }
+  estimate_parasitics -placement
+  puts "branch balancing pass $pass: $stages delay stages on [llength $branch_plan] branches"
+}
+fence_new_cells
+detailed_placement
+estimate_parasitics -placement
+
 # The top's clk registers on the partitions' registers, or the trunk later
 # where the top's registers already come after them
 set corner [lindex $corners 0]
