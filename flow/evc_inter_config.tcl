@@ -78,6 +78,7 @@ set scan_chain_base 32
 set place_density 0.60
 set place_setup_margin 0
 set case_ports {scan_en scan_mode}
+set case_pins {u_part_*/scan_out[*]}
 
 # Clock tree: as the partition's, slew held at the slow corner so that the
 # typical corner keeps well inside the kit's 60 ps
@@ -113,14 +114,19 @@ set cts_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 
-# Global route
+# Repair margins, on the clock tree's and the global routes' parasitics:
+# slew read up to 50% worse once extracted on long nets at SS
+set repair_slew_margin 30
+set repair_cap_margin 10
+
+# Global route. Setup read 37 ps and hold 5 ps worse on the first layout's
+# extracted parasitics than here, hence the margins. Hold repair here ran
+# for over half an hour on the first layout's 1,515 failing endpoints; with
+# the balanced trees about 180 fail here, by at most 23 ps.
 set grt_adjustment 0.25
-set grt_setup_margin 5
-set grt_hold_margin 5
-# Hold repair on global-route parasitics ran for over half an hour on this
-# top's 1,515 failing endpoints without a result, so hold is left to the
-# clock tree stage
-set grt_hold_repair 0
+set grt_setup_margin 15
+set grt_hold_margin 10
+set grt_hold_repair 1
 
 # Detailed route
 set drt_end_iteration 64

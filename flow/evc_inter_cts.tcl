@@ -421,10 +421,14 @@ foreach bterm [$block getBTerms] {
 
 # The scan enable reaches every flop from one port buffer. Case analysis
 # hides it from repair, so it is lifted while the net gets its buffer tree.
+# The partitions' scan outputs, held at 0 on their pins, run the length of
+# the spine to their port buffers and get their repeaters here too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $case_ports]
+unset_case_analysis [get_pins $case_pins]
 repair_design
 set_case_analysis 0 [get_ports $case_ports]
+set_case_analysis 0 [get_pins $case_pins]
 fence_new_cells
 detailed_placement
 
@@ -434,7 +438,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # Repair at SS and FF
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
 # The kit's hold buffers (HB*xp67) are barred for the rest of the flow,
 # because they are weak drivers, but give far more delay per cell

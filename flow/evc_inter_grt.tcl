@@ -107,8 +107,10 @@ close $file
 puts [join $lines \n]
 estimate_parasitics -global_routing
 
-# Repair, and route again only what moved
-repair_design
+# Repair, and route again only what moved. Slew on the extracted
+# parasitics read up to 160 ps worse than here, on long nets of the
+# placement's repair buffers, hence the margin.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 if {$grt_hold_repair} {
   unset_dont_use $hold_cells
@@ -125,5 +127,6 @@ global_connect
 
 estimate_parasitics -global_routing
 report_stage grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/grt_electrical.txt
 write_db $out_dir/grt.odb
 clock_report $out_dir/reports/grt_clock.txt
