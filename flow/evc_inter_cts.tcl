@@ -239,7 +239,7 @@ foreach pass {1 2 3} {
 # the register tree is delayed, as near the root as it can be, until its
 # latest register reaches the latest registers' arrival. The delay goes in
 # front of the branch's buffer, or of its clock gate. The registers at the
-# north edge stay that much later than the rest, inside the port window,
+# north edge can be given a lead over the rest, inside the port window,
 # because their inputs (pred_ready, and rst_n from the south edge) are timed
 # from the mean arrival and have the longest way to go.
 proc branch_children {net} {
@@ -397,9 +397,9 @@ delay_tree aclk_registers [tree_root $aclk_net] crossing_latency {mean_clock_arr
 fence_new_cells
 detailed_placement
 
-# The top's own scan outputs get their port buffers here, because
-# buffer_ports skips ports that case analysis holds constant. Those of the
-# partitions have theirs from placement.
+# Scan outputs get their port buffers here, because buffer_ports skips
+# ports that case analysis holds constant: the top's own through scan_mode,
+# the partitions' through the case analysis on their pins.
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
   set port_net [$bterm getNet]
@@ -426,7 +426,7 @@ foreach bterm [$block getBTerms] {
 estimate_parasitics -placement
 unset_case_analysis [get_ports $case_ports]
 unset_case_analysis [get_pins $case_pins]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports $case_ports]
 set_case_analysis 0 [get_pins $case_pins]
 fence_new_cells
