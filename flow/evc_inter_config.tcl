@@ -50,13 +50,19 @@ set fp_pin_layers {M5 M7}
 set fp_block_halo 1.08
 
 # Power grid: M1 and M2 rails, M5 and M6 straps in the spine, M7 over the
-# whole die and onto the partitions' M6 pins, M8 and M9 mesh
+# spine and the channels and a finer M7 of the partitions' own on their M6
+# pins, M8 and M9 mesh. The partitions' current must spread sideways to the
+# bumps on M8 alone (M7 and M9 run north-south), so M8 is as dense as its
+# 2 um width limit and 1 um wide-metal spacing allow. M9's pitch is a
+# seventh of the bump pitch, so that every seventh strap carries bumps.
 set pdn_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set pdn_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5}
 set pdn_m7 {-width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0}
-set pdn_m8 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set pdn_m9 {-width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0}
-set pdn_cut_pitch_m6_m7 {0.34 0.08}
+set pdn_partition_m7 {-width 0.544 -spacing 0.192 -pitch 5.4}
+set pdn_m8 {-width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0}
+set pdn_m9 {-width 1.8 -spacing 1.771 -pitch 7.143 -offset 1.156}
+# V6 cuts 45 nm apart, as the deck wants; pdngen's own arrays put them 34 nm apart
+set pdn_cut_pitch_m6_m7 {0.078 0.078}
 set pdn_cut_pitch_m8_m9 0.114
 set pdn_check_args {-dont_require_terminals}
 
@@ -72,6 +78,7 @@ set scan_chain_base 32
 set place_density 0.60
 set place_setup_margin 0
 set case_ports {scan_en scan_mode}
+set case_pins {u_part_*/scan_out[*]}
 
 # Clock tree: as the partition's, slew held at the slow corner so that the
 # typical corner keeps well inside the kit's 60 ps
@@ -94,19 +101,32 @@ set cts_clock_wire_length 60
 # (0.65); BUFx4f scales by 0.60 and left aclk 35 ps off clk at one corner.
 set cts_delay_buffer BUFx16f_ASAP7_75t_L
 set cts_balance_stages 60
+# Delay of one such buffer in front of a branch of the register tree at SS,
+# driving that branch's buffer alone
+set cts_branch_step 15.0
+# Registers this near the north edge may be balanced this much later than
+# the rest. A lead of 40 ps left them 75 ps after the mean arrival, since
+# the rest spread below their branch's latest register, so none is given.
+set cts_north_reach 40.0
+set cts_north_lead 0.0
 set cts_setup_margin 10
 set cts_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 
-# Global route
+# Repair margins, on the clock tree's and the global routes' parasitics:
+# slew read up to 50% worse once extracted on long nets at SS
+set repair_slew_margin 30
+set repair_cap_margin 10
+
+# Global route. Setup read 37 ps and hold 5 ps worse on the first layout's
+# extracted parasitics than here, hence the margins. Hold repair here ran
+# for over half an hour on the first layout's 1,515 failing endpoints; with
+# the balanced trees about 180 fail here, by at most 23 ps.
 set grt_adjustment 0.25
-set grt_setup_margin 5
-set grt_hold_margin 5
-# Hold repair on global-route parasitics ran for over half an hour on this
-# top's 1,515 failing endpoints without a result, so hold is left to the
-# clock tree stage
-set grt_hold_repair 0
+set grt_setup_margin 15
+set grt_hold_margin 10
+set grt_hold_repair 1
 
 # Detailed route
 set drt_end_iteration 64
@@ -117,9 +137,15 @@ set drt_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Bump sites for sign-off's IR: each rail on a 50 um grid over the M9 straps,
-# a 16 um pad fed along its strap at 4 um steps
+# Bump sites for sign-off's IR: each rail on a 50 um grid over the M9
+# straps, a 16 um pad fed along its strap at 4 um steps. VDD and VSS bumps
+# share a column on neighbouring straps, VSS half a pitch north. A column
+# runs 4 um west of the west partitions' centre line, and so 4 um east of
+# the east ones' (their centres lie 241.9 um apart), because the drop is
+# worst where a partition's current gathers.
 set bump_layer M9
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_point_step 4.0
+set bump_column_x 87.952
+set bump_vss_dx 3.571
