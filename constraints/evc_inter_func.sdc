@@ -66,11 +66,6 @@ set_input_delay {*}$clk_ref -min 0 $scan_in
 set_output_delay {*}$clk_ref -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$clk_ref -min 0 [get_ports scan_out[*]]
 
-# The partitions' views have no arc to scan_out, so the case analysis on
-# scan_mode stops at their pins. Their own scan-out gates hold scan_out at 0
-# in this mode, which is stated on the pins instead.
-set_case_analysis 0 [get_pins {u_part_*/scan_out[*]}]
-
 # The partitions' timing views keep the arc from scan_in to their first scan
 # flop, which scan_en = 0 deselects inside the partition where the case
 # analysis above can't reach. In this mode the chains hold no data, so only

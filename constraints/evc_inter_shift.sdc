@@ -29,13 +29,6 @@ set_input_delay {*}$clk_ref -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
 set_output_delay {*}$clk_ref -max 3000 [get_ports scan_out[*]]
 set_output_delay {*}$clk_ref -min 0 [get_ports scan_out[*]]
 
-# The partitions' views are written in the functional mode, where the
-# scan-out gate is closed, so they have no arc from clk to scan_out. The
-# chain tails' arrival at the partitions' pins is given here: a scan flop
-# clocked at the mean arrival, then the gate and the port buffer inside.
-set_input_delay {*}$clk_ref -max 1000 [get_pins {u_part_*/scan_out[*]}]
-set_input_delay {*}$clk_ref -min 30 [get_pins {u_part_*/scan_out[*]}]
-
 # Functional ports on clk, held by the tester during shift
 set functional_in [get_ports {rst_n fill_valid fill_last fill_data[*] desc_valid desc_data[*] pred_ready}]
 set functional_out [get_ports {fill_ready desc_ready pred_valid pred_last pred_data[*]}]
