@@ -25,9 +25,11 @@ set fp_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # module's output takes the name of the net it drives one level up, so the
 # collector's row stages are also found as bits of the flattened row_data
 # array, whose element 0 is constant: row r holds bits 160 * (4 - r) up.
-# The fences at the spine's ends keep 5 um free at the edge for port buffers.
+# The fences at the spine's ends keep room at the edge for port buffers and
+# the placer's repair buffers: with 5 um at the south end, legalization left
+# 120 cells unplaced there (DPL-0036), with 8 um none.
 set fp_stage_regions {
-  spine_s0 {match {{spine_s0}} south {5 25}}
+  spine_s0 {match {{spine_s0}} south {8 25}}
   spine_s1 {match {{spine_s1}} between {2 3}}
   spine_s2 {match {{spine_s2}} between {3 4}}
   collect_row1 {match {{^u_collect_row1\.} {^row_data\\?\[(\d+)\\?\]}} bits {480 639} beside 1}
