@@ -2,6 +2,7 @@
 source flow/load.tcl
 source flow/report.tcl
 set step $::env(ECO_STEP)
+set eco_keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] ? $::env(ECO_KEEP_WIRES) : $eco_keep_wires}]
 
 proc report_eco {label} {
   set slew [sta::max_slew_violation_count]
@@ -38,7 +39,9 @@ if {$step eq "extract"} {
   report_eco before
 
   set placed {}
-  foreach inst [$block getInsts] { dict set placed [$inst getName] [[$inst getMaster] getName] }
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
 
   remove_fillers
   set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
@@ -76,7 +79,7 @@ if {$step eq "extract"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $placed $name] ne [[$inst getMaster] getName]} continue
+    if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -84,18 +87,35 @@ if {$step eq "extract"} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
-  # The block is routed afresh from the new global routes. Routed over the
-  # old wires, the changed nets took an hour, and the router stopped in its
-  # third pass on pins of untouched nets that had no access point left
-  # (DRT-1231), in two runs with different sets of nets taken out.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  # Rerouting the whole block from fresh guides moved setup by 25 ps and
+  # undid the repair. Keeping the wires of untouched nets (eco_keep_wires)
+  # stopped the router on a pin left without access (DRT-1231), so that
+  # variant is off until it retries such nets.
+  if {$eco_keep_wires} {
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+      }
+    }
+    set destroyed 0
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
+    }
+    puts "eco: wires of $destroyed touched nets removed"
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_eco.rpt
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    # The incremental route can leave overflow where repair added cells at
+    # the pin edge (GRT-0116), so the block is routed globally afresh (20 s)
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
   }
-
-  # The incremental route can leave overflow where repair added cells at the
-  # pin edge (GRT-0116), so the block is routed globally afresh (20 s)
-  global_route -end_incremental -allow_congestion
-  global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
   global_connect
 
   write_db $out_dir/eco_repair.odb

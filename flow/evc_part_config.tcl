@@ -101,3 +101,4 @@ set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 8
 set finish_stage eco
+set eco_keep_wires 0
