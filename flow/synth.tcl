@@ -29,7 +29,9 @@ memory_map
 opt_clean
 
 # Generic synthesis with fast carry chains, no ABC pass before mapping
-set synth_args [list -top $design -noabc -extra-map +/choices/kogge-stone.v]
+# No FSM re-encoding: the RTL comparison matches state registers by name and
+# encoding, and the fsm pass gave the half-sequencer three state bits for two
+set synth_args [list -top $design -noabc -nofsm -extra-map +/choices/kogge-stone.v]
 if {$synth_flatten} { lappend synth_args -flatten }
 synth {*}$synth_args -run :fine
 synth {*}$synth_args -run fine:check
