@@ -139,6 +139,16 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - n/a
      - n/a
      - *First Flat Timing*
+   * - third layout, sign-off run (clean clone, ``make``)
+     - ``evc_part``
+     - GDS
+     - -16.1 (sign-off)
+     - -44.7 (flow)
+     - -6.0 (sign-off)
+     - 0
+     - pass
+     - 8,110.7
+     - *Partition Third Layout*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

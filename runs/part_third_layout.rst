@@ -143,9 +143,10 @@ in ``signoff/pending``:
        layout, all match now.
    * - record
      - no row
-     - the run had no ``--record``; a recording run of the same database
-       followed
+     - the run had no ``--record``. A second run of the same database with
+       ``--record`` (23:30 to 23:47, the same figures) wrote the partition's
+       rows of ``runs/signoff.csv``
 
 What this run did not do: the ECO with kept wires did not route, and the
-synthesis fix for ``rtl`` (Yosys ``synth -nofsm``) was not run through a
-layout.
+synthesis fix for ``rtl`` (Yosys ``synth -nofsm``, commit b6daa43) was not
+run through a layout.
