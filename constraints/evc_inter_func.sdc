@@ -66,6 +66,12 @@ set_input_delay {*}$clk_ref -min 0 $scan_in
 set_output_delay {*}$clk_ref -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$clk_ref -min 0 [get_ports scan_out[*]]
 
+# Inside each partition scan_mode = 0 closes the scan-out gate, which a
+# timing view can't show, so the gate's constant output is stated on the
+# pins. Without it the flow repaired chain tails from the north rows
+# (-73.7 ps at global route) that never toggle in this mode.
+set_case_analysis 0 [get_pins {u_part_*/scan_out[*]}]
+
 # The partitions' timing views keep the arc from scan_in to their first scan
 # flop, which scan_en = 0 deselects inside the partition where the case
 # analysis above can't reach. In this mode the chains hold no data, so only
