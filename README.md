@@ -6,15 +6,18 @@ returns bi-predicted 10-bit 4:2:0 samples as 4x4 tiles in decode order. It is
 built in ASAP7 for a 1.0 GHz core clock as eight copies of one hardened
 prediction partition (`evc_part`) around a spine of top logic (`evc_inter`).
 
-![Routed partition evc_part](runs/img/evc_part_final.png)
+![Routed partition evc_part](runs/img/evc_part_third.png)
 
-The routed partition: list 0 window banks along the north edge, list 1 along
-the south edge, logic toward the spine (east).
+The routed partition (third layout): list 0 window banks along the north
+edge, list 1 along the south edge, logic toward the spine (east).
 
-**Status: not signed off.** No level has a SIGNOFF PASS yet. Both levels
-are routed to GDS and have had a first whole sign-off run, and every miss of
-those runs is listed in `signoff/pending` with its figure and cause. What is
-open is listed below.
+**Status: not signed off.** No level has a SIGNOFF PASS yet. The partition's
+third layout, built by `make` from a clean clone, is routed to GDS and has a
+whole sign-off run in both modes with 23 checks passing and small misses
+(setup -16.1 ps, hold -6.0 ps, 6 slew pins, one clock pin, `rtl`). The top's
+second layout, built on that partition with the new power grid and clock
+balancing, was in its detailed route when these figures were written. Every
+miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze: declared at commit 26c3559**, the last commit that changed
 `rtl/`. From here on an RTL change needs a reason from a report, a review
@@ -23,12 +26,16 @@ finding or a failing test, named in its commit message.
 ## Targets and results
 
 The RTL has not changed since commit 26c3559. Bench figures come from the
-benches at commit 85bdfa3, the placement figures from the flow at commit
-71fc992, the partition's layout and sign-off figures from the flow at commit
-4de3a5a (run *Partition First Layout*), and the top's from the flow at commit
-64ffa5b with the views of that partition layout (run *Top Level: First
-Layout*). Records are in `runs/`, with the table in `runs/index.rst`. Power and
-IR drop rest on the SRAM's abstract model (3.5 mW each) and are estimates.
+benches at commit 85bdfa3 and the placement figures from the flow at commit
+71fc992. The partition's layout and sign-off figures come from its third
+layout, built by `make part-signoff part-views` in a clean clone at commit
+c2e032b, with the ECO stage at 7418bbe (run *Partition Third Layout*). The
+top's figures are still those of its first layout, flow at commit 64ffa5b on
+the partition's first layout (run *Top Level: First Layout*), except the IR
+drop of the new grid (commit 3ac6114), which comes from the project's own
+solver at global route. Records are in `runs/`, with the table in
+`runs/index.rst`. Power and IR drop rest on the SRAM's abstract model (3.5 mW
+each) and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,11 +48,11 @@ IR drop rest on the SRAM's abstract model (3.5 mW each) and are estimates.
 | SLVT share, each level | at most 25% | partition 8.3%, top 9.7% (synthesis); top 6.0% routed | `scripts/check_vt_mix.tcl`, top first layout |
 | partition utilization and aspect | 53%, about 1.4:1 | 54.4%, 181.9 x 130.1 um (1.40) | `runs/first_placement.rst` |
 | channels between partitions | at most 10 um | 9.83 um | `runs/first_placement.rst` |
-| setup and hold, routed partition | 0 at sign-off, SS and FF | setup -11.6 ps at SS (2 endpoints), hold -5.5 ps at FF | partition first layout |
+| setup and hold, routed partition | 0 at sign-off, SS and FF | setup -16.1 ps at SS (4 endpoints), hold -6.0 ps at FF (3) and -1.6 ps at TT | partition third layout |
 | setup and hold, routed top | 0 at sign-off, SS and FF | setup -34.4 ps at SS, hold -92.7 ps at SS and -84.2 ps at FF | top first layout |
-| static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.75% (VDD) and 0.83% (VSS), top 7.97% and 7.06%, sums 8.7% and 7.9%: missed | both first layouts; the sums are added from the two logs, since the top's stopped run wrote no report for `scripts/check_ir_sum.py` |
-| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 76.4 mW (SRAMs 50.7 mW); top's own cells 13.6 mW, unit 624 mW | both first layouts |
-| sign-off, each level | SIGNOFF PASS | partition FAIL (23 checks pass, 6 fail); top FAIL (21 pass, 5 fail, drc not reported) | both first layouts |
+| static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.93% (VDD) and 0.59% (VSS) at sign-off; top 7.97% and 7.06% at sign-off on its first grid, 1.73% and 1.40% from the project's solver on the new grid at global route | partition third layout; top first layout; the top's second layout has no sign-off figure yet, so `scripts/check_ir_sum.py` has not run on a real pair |
+| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 76.8 mW (SRAMs 50.7 mW); top's own cells 13.6 mW, unit 624 mW | partition third layout; top first layout |
+| sign-off, each level | SIGNOFF PASS | partition FAIL (23 checks pass; slack, electrical, clocks and rtl miss); top FAIL in its first layout (21 pass, 5 fail, drc not reported) | partition third layout; top first layout |
 
 ## What is closed and what is open
 
@@ -54,40 +61,42 @@ Closed:
   of both benches against the reference model, with coverage above 99% of
   lines and branches and the mutant bars met at both levels. RTL freeze is
   declared, and CI runs the coverage check of both levels.
-- Both levels are placed, routed and streamed to GDS; the partition's DRC and
-  LVS pass in its sign-off run, and the top's LVS passes in its run.
+- The partition builds from a clean clone with `make` to GDS and views, and
+  its whole sign-off run passes DRC, LVS, IR drop, power, equivalence,
+  gate-level simulation, mutants, crossings and routing (run *Partition
+  Third Layout*, with stage times). Its figures are recorded in
+  `runs/signoff.csv`.
+- Flat timing of the assembled top, with the per-bit budget table of every
+  partition port in all eight contexts (run *First Flat Timing*).
 - The floorplan, Vt-mix, fill-latency, reset and scan-shift checks of the
   project pass on the databases and netlists they were run on
   (`doc/own_checks.rst` lists each).
 
 Open (each with its figure in `signoff/pending`):
-- Partition, first layout: setup -11.6 ps at SS on `job_data` inputs, hold
-  -5.5 ps at FF on SRAM addresses, clock slew 77 ps at TT on 12 pins, 42 to
-  57 slew misses, `scan_out` without port buffers (the flow adds them since
-  commit 6b8872e), and the `rtl` check. The `rtl` miss came from synthesis,
-  which merged array words into wide registers so that flop names no longer
-  matched the RTL's elements; synthesis maps arrays per element since commit
-  44622dd, but no layout from it has been signed off.
-- Partition, second layout (flow at commit 6b8872e and later): routed, but its
-  flow report still reads setup -29.2 ps at SS on `job_data` and about 40 slew
-  misses. A scripted ECO stage on the routed database was being written and
-  has not landed, so this layout has no GDS, views or sign-off run.
-- Top, first layout: IR drop 7.97% (VDD) and 7.06% (VSS) against 2%, built up
-  in the grid over the partitions; hold -92.7 ps and setup -34.4 ps from
-  `pred_ready`; port skew 150 ps against 50; 123 slew misses; `scan_out[35:32]`
-  without port buffers; `scan_out[31:0]` unconstrained; the run was stopped
-  before `drc` reported. The top's back end has not been rerun since.
-- Flat timing across the levels (`make flat-timing`, run *First Flat
-  Timing*, on the top's first layout with the partition's second layout):
-  setup -206.4 ps at SS on `job_data` into the row-4 copies, whose outside
-  path is about 200 ps over the 650 ps budget; hold -100.3 ps at SS and
-  -84.5 ps at FF in the top; hold inside the copies -1.4 ps at worst. The
-  per-bit budget table of the eight contexts is not written; the record
-  gives the worst path of each port group.
-- `make signoff` from a clean clone ran the partition to its clock tree in
-  under 9 minutes and then stopped in global routing (a crash inside
-  `repair_timing` during the incremental route, since removed from the flow in
-  commit 7e096d1); it has not been run to the end.
+- Partition, third layout: setup -16.1 ps at SS on four `job_data` inputs,
+  hold -6.0 ps at FF on `fill_data[392]`, 6 slew pins (worst 364 ps), one
+  clock pin at 65 ps at TT, and `rtl` with 121 registers that differ. The ECO
+  stage's repair met all of these on extracted parasitics, but it routes the
+  whole block again, which undid it. A variant that keeps the untouched
+  nets' wires stopped on pins left without access (DRT-1231). The `rtl`
+  miss comes from Yosys's FSM re-encoding of the half-sequencer; synthesis
+  runs with `-nofsm` since commit b6daa43, which no layout has used yet.
+- Top: its second layout runs from a clean clone at commit b8bfa04 with the
+  new grid (M7 to M9 with bumps beside the partitions), balanced register
+  tree, port buffers on every scan output and repair margins. At global
+  route it read setup -73.7 ps (partition chain tails in func mode, held at
+  0 by the constraints since commit ed73d47, after that run started) and
+  -44.9 ps from `fill_valid` into the fill queue, hold +9.4 ps. Its first
+  layout's misses stand until the second's sign-off run: IR drop 7.97% and
+  7.06%, hold -92.7 ps, setup -34.4 ps, port skew 150 ps, 123 slew pins,
+  `scan_out` buffers and constraints, and `drc` not reported.
+- Flat timing on a consistent pair of layouts, and the "after" budget table,
+  wait for the top's second layout. The "before" table shows the job bus into
+  rows 3 and 4 short on both sides of the partition boundary (164 bits, up to
+  -206.4 ps), `tile_valid` over its outside budget, and output hold minimums
+  that need to go below 0 in rows 3 and 4.
+- The IR sum of both levels (`scripts/check_ir_sum.py`) has not run on a
+  real pair of sign-off reports.
 - The cell counts miss the estimates of 26,000 and 14,000 (`runs/hcols_trial.rst`
   gives the reasons); the sign-off size check passes.
 - Uni-predicted affine units with 4x4 subblocks are cut into 8x8 jobs and stay
