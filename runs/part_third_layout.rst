@@ -103,9 +103,12 @@ A second try that keeps the wires of every net that the repair did not
 touch (``ECO_KEEP_WIRES=1`` in ``flow/eco.tcl``) was run on a copy of the
 routed database. Its repair matched the first. The detailed router then
 stopped with DRT-1231 on an untouched scan flop's ``SE`` pin, which had no
-access point left next to the old wires. It was not tried again in this
-session, so the stage keeps routing the whole block, and this layout keeps
-the misses below.
+access point left next to the old wires. With the wires of that cell's nets
+removed, the next try stopped on two more scan flops' ``SE`` pins. With
+theirs removed too, the third try got past that point but had 906
+violations at 70% of its first pass after 12 minutes, and it was stopped to
+leave the machine to the top's routing. So the stage keeps routing the whole
+block, and this layout keeps the misses below.
 
 Sign-off
 --------
