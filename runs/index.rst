@@ -149,6 +149,26 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - pass
      - 8,110.7
      - *Partition Third Layout*
+   * - second layout, sign-off run (clean clone, ``make``)
+     - ``evc_inter``
+     - GDS
+     - -20.5 (sign-off, besides ``scan_out``)
+     - -662.1 (flow)
+     - -13.2 (sign-off)
+     - 0
+     - pass
+     - 4,620.4 (sign-off)
+     - *Top Level: Second Layout*
+   * - second flat timing
+     - both
+     - timing only
+     - -175.6
+     - see record
+     - -11.8
+     - n/a
+     - n/a
+     - n/a
+     - *Second Flat Timing*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%
