@@ -137,6 +137,7 @@ clean:
 include flow/backend.mk
 include flow/backend_top.mk
 -include flow/flat.mk
+include flow/handoff.mk
 
 # The project's own checks on the final netlists, for what sign-off does not measure
 own-checks: $(PART)/final.odb $(TOP)/final.odb
