@@ -17,7 +17,8 @@ HO_LIBS := $(foreach level,evc_part evc_inter,$(foreach corner,ss tt ff,$(HO)/li
 HO_SDC := $(foreach level,evc_part evc_inter,$(foreach mode,func shift,$(HO)/sdc/$(level)_$(mode).sdc))
 HO_VIEWS := $(HO)/gds/evc_part.gds $(HO)/gds/evc_inter.gds $(HO)/lef/evc_part.lef $(HO)/lef/evc_inter.lef \
   $(HO_LIBS) $(HO)/verilog/evc_part.v $(HO)/verilog/evc_part_pg.v $(HO)/verilog/evc_inter.v \
-  $(HO)/verilog/evc_inter_pg.v $(HO)/spef/evc_part.spef $(HO)/spef/evc_inter.spef $(HO_SDC)
+  $(HO)/verilog/evc_inter_pg.v $(HO)/spef/evc_part.spef $(HO)/spef/evc_inter.spef $(HO_SDC) \
+  $(HO)/scan/evc_part_chains.txt $(HO)/scan/evc_inter_chains.txt
 HO_CHECKS := $(HO)/checks/views_evc_part.pass $(HO)/checks/views_evc_inter.pass \
   $(HO)/checks/gds_evc_part.pass $(HO)/checks/gds_evc_inter.pass \
   $(foreach level,evc_part evc_inter,$(foreach mode,func shift,$(HO)/checks/timing_$(level)_$(mode).pass))
@@ -46,7 +47,8 @@ endef
 handoff: $(HO_VIEWS) $(HO_CHECKS) $(HO)/MANIFEST
 
 # Copies of what the flow wrote: GDS, the partition's abstract and timing
-# views (the top was built on these), netlists and parasitics
+# views (the top was built on these), netlists, parasitics and the scan
+# chains' order
 $(HO)/gds/%.gds: $(BUILD)/%/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -54,6 +56,11 @@ $(HO)/gds/%.gds: $(BUILD)/%/final.gds
 $(HO)/spef/%.spef: $(BUILD)/%/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The chain report is written with the scan stitching, ahead of the final database
+$(HO)/scan/%_chains.txt: $(BUILD)/%/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/$*/reports/scan_chains.txt $@
 
 $(HO)/verilog/evc_part.v: $(HO_PART)/final.v
 	@mkdir -p $(@D)
@@ -120,12 +127,12 @@ $(HO)/checks/gds_evc_inter.pass: $(HO)/gds/evc_inter.gds $(HO)/lef/evc_inter.lef
 
 $(HO)/checks/timing_evc_part_%.pass: $(HO)/sdc/evc_part_%.sdc $(HO)/spef/evc_part.spef $(HO)/verilog/evc_part.v \
     flow/handoff_read_timing.tcl
-	$(call handoff_readback,timing_evc_part_$*,env LEVEL=evc_part VIEW_DIR=$(HO)/lib NETLIST=$(HO)/verilog/evc_part.v \
+	$(call handoff_readback,timing_evc_part_$*,env LEVEL=evc_part MODE=$* VIEW_DIR=$(HO)/lib NETLIST=$(HO)/verilog/evc_part.v \
 	  SDC=$(HO)/sdc/evc_part_$*.sdc SPEF=$(HO)/spef/evc_part.spef sta -no_init -no_splash -exit flow/handoff_read_timing.tcl)
 
 $(HO)/checks/timing_evc_inter_%.pass: $(HO)/sdc/evc_inter_%.sdc $(HO)/spef/evc_inter.spef $(HO)/verilog/evc_inter.v \
     $(HO)/lib/evc_part_ss.lib $(HO)/lib/evc_part_ff.lib flow/handoff_read_timing.tcl
-	$(call handoff_readback,timing_evc_inter_$*,env LEVEL=evc_inter VIEW_DIR=$(HO)/lib NETLIST=$(HO)/verilog/evc_inter.v \
+	$(call handoff_readback,timing_evc_inter_$*,env LEVEL=evc_inter MODE=$* VIEW_DIR=$(HO)/lib NETLIST=$(HO)/verilog/evc_inter.v \
 	  SDC=$(HO)/sdc/evc_inter_$*.sdc SPEF=$(HO)/spef/evc_inter.spef sta -no_init -no_splash -exit flow/handoff_read_timing.tcl)
 
 $(HO)/MANIFEST: $(HO_VIEWS) $(HO_CHECKS) flow/handoff_manifest.sh

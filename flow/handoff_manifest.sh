@@ -29,7 +29,7 @@ describe() {
   echo
   echo "bytes        sha256                                                            file"
   cd "$handoff"
-  find gds lef lib verilog spef sdc -type f | sort | while read -r file; do
+  find gds lef lib verilog spef sdc scan -type f | sort | while read -r file; do
     printf '%-12s %s  %s\n' "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -c1-64)" "$file"
   done
 } > "$handoff/MANIFEST"

@@ -1,6 +1,6 @@
 # Read-back of a level's hand-off SDC and SPEF on its netlist (OpenSTA):
 # the constraints must load without a warning and time the design, and the
-# parasitics must cover every net
+# parasitics must cover every net that has a load
 source flow/asap7.tcl
 source flow/$::env(LEVEL)_config.tcl
 suppress_msg 1212 1140
@@ -29,6 +29,13 @@ set clocks {}
 foreach clock [all_clocks] { lappend clocks [get_name $clock] }
 set clocks [lsort $clocks]
 if {![llength $clocks]} { fail "no clock in $::env(SDC)" }
+
+# In func every endpoint must be constrained, so an SDC cut short at a line
+# end fails too. Shift leaves the functional endpoints without a check.
+with_output_to_variable setup { check_setup -unconstrained_endpoints -no_clock -loops }
+set unconstrained [expr {[regexp {There are (\d+) unconstrained endpoints} $setup -> count] ? $count : 0}]
+if {$::env(MODE) eq "func" && [string trim $setup] ne ""} { fail "func constraints incomplete: [string trim $setup]" }
+puts "readback: $unconstrained unconstrained endpoints"
 
 # Parasitics, every net with a load. Extraction writes no net without
 # one (unused inputs, spare SRAM outputs, dummy clock loads), so drivers of

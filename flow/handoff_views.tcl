@@ -41,7 +41,7 @@ set model_sdc $handoff_dir/work/${design}_func_model.sdc
 set source [open $sdc_func]
 set target [open $model_sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match {set_driving_cell *} $line]} { puts $target $line }
+  if {![string match {set_driving_cell *} [string trimleft $line]]} { puts $target $line }
 }
 close $source
 close $target
