@@ -9,10 +9,15 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-# Port drive and load. Timing models are written without the driver,
-# because write_timing_model would count it into every arc.
+# Port drive and load. The top holds every net into a partition input to
+# 100 ps at SS, so that edge is assumed at the inputs, and 20 ps for hold.
+# Timing models are written without the clock's driver, because
+# write_timing_model would count it into every arc.
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_transition -max 100 $data_inputs
+set_input_transition -min 20 $data_inputs
 if {![info exists ::timing_model_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]
 
@@ -24,32 +29,39 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells fakeram_256x64]
 
 # Port budgets, counted from the mean clock arrival at the registers.
-# Worst context is row 4 in either orientation. Every input goes to a
-# register and every output comes from one within 10 um of the pin, so
-# the partition keeps about 100 ps of each path and the top gets the rest.
-# Wires along the spine are reckoned at 0.5 ps/um with repeaters (SS).
+# Derived once from the per-bit table of the second flat timing (partition
+# third layout in all eight contexts of the top's second layout), worst
+# context per port, SS for the outside share and FF for its minimum. Where
+# the top's path changed after that run (staged job bus, reset chain) the
+# outside share is the staged path's estimate. The period less 30 ps of
+# uncertainty is split between outside and inside.
 #
-#   ports                 top-side path in row 4                      top est.  outside  inside
-#   fill_*, cfg_* in      S2 register, 60 um across, 130 um north       155       600      370
-#   job_valid, job_data   dispatcher register, 450 um of spine          315       650      320
-#   job_ready out         450 um back, dispatcher credit and select     520       650      320
-#   buf_free out          450 um, credit counter                        375       650      320
-#   stat_* out            450 um, idle and counter logic                425       650      320
-#   tile_ready in         row 4 collector register, 60 um across         95       450      520
-#   tile_* out            60 um across, row 4 collector mux             135       450      520
-#   rst_n in              half the period, as at the top                  -       500      470
-#   scan_* in, out        half the period in functional mode              -       500      470
+#   ports                worst context  top-side path                   outside  budget  inside  min
+#   fill_*               u_part_4       S2 register, 60 um across         453      500     470    20
+#   cfg_*                u_part_0       configuration register            311      500     470    20
+#   job_valid, job_data  u_part_6       J2 register, under 265 um *       692      550     420     0
+#   job_ready out        u_part_2       not read by the top's logic       673      650     320     0
+#   buf_free out         u_part_6       credit counter                    206      650     320     0
+#   stat_* out           u_part_7       idle and counter logic            355      650     320     0
+#   tile_valid out       u_part_7       row collector, east copy          614      620     350     0
+#   tile_last, tile_data u_part_7       row collector register             167      450     520     0
+#   tile_ready in        u_part_1       row collector register             215      450     520    20
+#   rst_n                u_part_1       row reset register *               517      500     470     0
+#   scan_*               -              half the period in func mode        -       500     470     0
+#
+#   * measured before staging (one 450 um net to all eight rows); the staged
+#     hop is under 265 um with five loads or fewer
 source /opt/signoff/sdc.tcl
 set clk_ref [at_mean_arrival clk]
 
 # Fill beat
 set fill_in [get_ports {fill_valid fill_last fill_data[*]}]
-set_input_delay {*}$clk_ref -max 600 $fill_in
-set_input_delay {*}$clk_ref -min 0 $fill_in
+set_input_delay {*}$clk_ref -max 500 $fill_in
+set_input_delay {*}$clk_ref -min 20 $fill_in
 
 # Job bus
 set job_in [get_ports {job_valid job_data[*]}]
-set_input_delay {*}$clk_ref -max 650 $job_in
+set_input_delay {*}$clk_ref -max 550 $job_in
 set_input_delay {*}$clk_ref -min 0 $job_in
 set_output_delay {*}$clk_ref -max 650 [get_ports job_ready]
 set_output_delay {*}$clk_ref -min 0 [get_ports job_ready]
@@ -57,15 +69,17 @@ set_output_delay {*}$clk_ref -max 650 [get_ports buf_free]
 set_output_delay {*}$clk_ref -min 0 [get_ports buf_free]
 
 # Tile port
-set tile_out [get_ports {tile_valid tile_last tile_data[*]}]
+set tile_out [get_ports {tile_last tile_data[*]}]
 set_output_delay {*}$clk_ref -max 450 $tile_out
 set_output_delay {*}$clk_ref -min 0 $tile_out
+set_output_delay {*}$clk_ref -max 620 [get_ports tile_valid]
+set_output_delay {*}$clk_ref -min 0 [get_ports tile_valid]
 set_input_delay {*}$clk_ref -max 450 [get_ports tile_ready]
-set_input_delay {*}$clk_ref -min 0 [get_ports tile_ready]
+set_input_delay {*}$clk_ref -min 20 [get_ports tile_ready]
 
 # Configuration and status
-set_input_delay {*}$clk_ref -max 600 [get_ports cfg_*]
-set_input_delay {*}$clk_ref -min 0 [get_ports cfg_*]
+set_input_delay {*}$clk_ref -max 500 [get_ports cfg_*]
+set_input_delay {*}$clk_ref -min 20 [get_ports cfg_*]
 set_output_delay {*}$clk_ref -max 650 [get_ports stat_*]
 set_output_delay {*}$clk_ref -min 0 [get_ports stat_*]
 

@@ -26,11 +26,23 @@ $(PART)/grt.odb: $(PART)/cts.odb flow/grt.tcl $(PART_DEPS)
 $(PART)/route.odb: $(PART)/grt.odb flow/route.tcl $(PART_DEPS)
 	$(call openroad,evc_part,route,flow/route.tcl)
 
-# Slew, setup and hold repair on the routed database, in three sessions
+# Slew, setup and hold repair on the routed database, in three sessions.
+# The route keeps the wires of untouched nets and is tried again where the
+# router stops on a pin without access (DRT-1231).
 $(PART)/eco.odb: $(PART)/route.odb flow/eco.tcl $(PART_DEPS)
 	$(call openroad,evc_part,eco_extract,flow/eco.tcl,ECO_STEP=extract)
 	$(call openroad,evc_part,eco_repair,flow/eco.tcl,ECO_STEP=repair)
-	$(call openroad,evc_part,eco_route,flow/eco.tcl,ECO_STEP=route)
+	@for try in 1 2 3 4 5 6; do \
+	  echo "openroad evc_part eco_route, try $$try"; \
+	  ECO_STEP=route FLOW_CONFIG=flow/evc_part_config.tcl openroad -no_init -exit -log $(PART)/logs/eco_route_$$try.log \
+	    flow/eco.tcl > $(PART)/logs/eco_route_$$try.out 2>&1 && exit 0; \
+	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(PART)/logs/eco_route_$$try.out | awk '{print $$3}' | sort -u); \
+	  [ -n "$$pins" ] || { tail -20 $(PART)/logs/eco_route_$$try.out; exit 1; }; \
+	  echo "  no pin access at" $$pins; \
+	  ECO_STEP=unblock ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/evc_part_config.tcl openroad -no_init -exit \
+	    -log $(PART)/logs/eco_unblock_$$try.log flow/eco.tcl > $(PART)/logs/eco_unblock_$$try.out 2>&1 || \
+	    { tail -20 $(PART)/logs/eco_unblock_$$try.out; exit 1; }; \
+	done; echo "eco route: pins still without access after six tries"; exit 1
 
 $(PART)/final.odb: $(PART)/eco.odb flow/finish.tcl $(PART_DEPS)
 	$(call openroad,evc_part,finish,flow/finish.tcl)
@@ -51,7 +63,7 @@ $(PART)/final.png: $(PART)/final.gds flow/picture.py
 	@klayout -zz -r flow/picture.py -rd gds=$< -rd layers=$(KIT)/KLayout/asap7.lyp -rd out=$@ -rd width=1200
 
 part-signoff: $(PART)/final.gds
-	signoff run signoff/evc_part.toml -j $(BACKEND_THREADS) --out build/signoff/evc_part
+	signoff run signoff/evc_part.toml -j $(BACKEND_THREADS) $(SIGNOFF_ARGS) --out build/signoff/evc_part
 
 # The top's views come from the final database
 $(PART_VIEWS): $(PART)/final.odb

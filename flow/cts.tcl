@@ -61,6 +61,38 @@ foreach {iterm root} $sram_clocks {
 }
 detailed_placement
 
+# Far clock sinks. The builder hangs a flop that lies apart from its
+# cluster straight on an upper branch net, where the third layout read
+# 65 ps of clock slew at TT 55 um from the driver. Such a flop gets a
+# buffer halfway along its wire.
+set reach [expr {$cts_sink_reach * [$block getDbUnitsPerMicron]}]
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} continue
+  lassign [$clock_pin getAvgXY] found x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+  lappend far_sinks [list $inst [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+}
+set index 0
+foreach sink $far_sinks {
+  lassign $sink inst x y
+  insert_buffer -buffer_cell $cts_sink_buffer -load_pins [get_pins [$inst getName]/CLK] \
+    -buffer_name far_sink_buffer_$index -net_name far_sink_net_$index
+  set buffer [$block findInst far_sink_buffer_$index]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s/CLK buffered halfway to its clock driver" [$inst getName]]
+  incr index
+}
+puts "far clock sinks buffered: $index"
+if {$index} { detailed_placement }
+
 # Scan outputs get their port buffers here, because buffer_ports skips
 # ports that case analysis holds constant
 foreach bterm [$block getBTerms] {

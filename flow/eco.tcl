@@ -88,9 +88,9 @@ if {$step eq "extract"} {
   check_placement -verbose
 
   # Rerouting the whole block from fresh guides moved setup by 25 ps and
-  # undid the repair. Keeping the wires of untouched nets (eco_keep_wires)
-  # stopped the router on a pin left without access (DRT-1231), so that
-  # variant is off until it retries such nets.
+  # undid the repair, so untouched nets keep their wires (eco_keep_wires).
+  # Where a new cell takes a kept pin's access (DRT-1231), the route step
+  # stops and the unblock step frees that instance's nets for a retry.
   if {$eco_keep_wires} {
     set touched {}
     foreach inst [$block getInsts] {
@@ -118,6 +118,25 @@ if {$step eq "extract"} {
   }
   global_connect
 
+  write_db $out_dir/eco_repair.odb
+
+} elseif {$step eq "unblock"} {
+  # Pins that the router found without access, as INSTANCE/PIN
+  read_db $out_dir/eco_repair.odb
+  set block [ord::get_db_block]
+  set freed 0
+  foreach pin [split $::env(ECO_BLOCKED_PINS) "\n "] {
+    if {$pin eq ""} continue
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "no instance for blocked pin $pin" }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  puts "eco: wires of $freed nets at blocked pins removed"
   write_db $out_dir/eco_repair.odb
 
 } elseif {$step eq "route"} {

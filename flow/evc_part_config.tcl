@@ -62,10 +62,15 @@ set cts_cluster_size 20
 # Leaves of 40 um read 77 ps of clock slew at TT once extracted
 set cts_cluster_diameter 20
 set cts_setup_margin 10
+set cts_sink_reach 35
+set cts_sink_buffer BUFx4f_ASAP7_75t_L
 set cts_gate_skew_buffer BUFx4f_ASAP7_75t_L
 set cts_gate_skew_step 20
 set cts_gate_skew_margin 15
 set repair_slew_margin 25
+# Repair holds signal slew to 280 ps against the kit's 320, because the
+# third layout's input and output port nets grew to 364 ps once routed
+set flow_max_slew 280
 set repair_cap_margin 10
 # Flat timing of the top reads hold 4 to 6 ps worse inside the partition
 set cts_hold_margin 5
@@ -101,4 +106,4 @@ set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 8
 set finish_stage eco
-set eco_keep_wires 0
+set eco_keep_wires 1

@@ -31,11 +31,13 @@ detailed_placement
 # maze routing on the 4,000 nets that hold repair added, and stalled
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_repair.rpt -verbose
 
-# The fresh routes detour around the pin edge, so setup is repaired once
-# more on them. The partition is routed afresh after it (20 s): inside the
+# The fresh routes detour around the pin edge, so slew and setup are
+# repaired once more on them (the third layout's six slew pins had been
+# split on the first routes only). The partition is routed afresh after it (20 s): inside the
 # incremental route, repair_timing crashed (signal 11) once restoring the
 # guides had left pins uncovered (GRT-0304).
 estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $grt_setup_margin -skip_last_gasp
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_final.rpt -verbose

@@ -30,6 +30,7 @@ proc read_physical_views {} {
 proc read_constraints {} {
   global sdc_func platform_dir dont_use route_signal route_clock
   read_sdc $sdc_func
+  if {[info exists ::flow_max_slew]} { set_max_transition $::flow_max_slew [current_design] }
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
   if {[llength [[ord::get_db_block] getTrackGrids]]} {

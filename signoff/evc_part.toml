@@ -31,29 +31,37 @@ sdc = ["constraints/evc_part_func.sdc"]
 name = "shift"
 sdc = ["constraints/evc_part_shift.sdc"]
 
-# Port budgets from the top floorplan, worst context row 4 in either
-# orientation; the functional constraints give the derivation
+# Port budgets derived once from the second flat timing; the functional
+# constraints give the table of worst contexts and outside shares
 [[timing.port]]
 name = ["fill_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.02, 0.50]
 
 [[timing.port]]
-name = ["job_*"]
+name = ["job_valid", "job_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["job_ready", "buf_free", "stat_*"]
+modes = ["func"]
 output_ns = [0.0, 0.65]
 
 [[timing.port]]
-name = ["buf_free", "stat_*"]
+name = ["tile_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
-name = ["tile_*"]
+name = ["tile_last", "tile_data*"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["tile_ready"]
+modes = ["func"]
+input_ns = [0.02, 0.45]
 
 # Reset and scan ports: half of the period in functional mode
 [[timing.port]]
