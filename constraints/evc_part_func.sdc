@@ -10,13 +10,13 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Port drive and load. The top holds every net into a partition input to
-# 100 ps at SS, so that edge is assumed at the inputs, and 20 ps for hold.
-# Timing models are written without the clock's driver, because
-# write_timing_model would count it into every arc.
-set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
-set_input_transition -max 100 $data_inputs
-set_input_transition -min 20 $data_inputs
+# 100 ps at SS, so each data input is driven by a BUFx2 whose own input
+# has that edge, in place of an ideal one. Timing models are written
+# without drivers, because write_timing_model would count the clock's
+# into every arc.
 if {![info exists ::timing_model_views]} {
+  set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y -input_transition_rise 100 -input_transition_fall 100 $data_inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]

@@ -10,7 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y -input_transition_rise 100 -input_transition_fall 100 $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # On-chip variation

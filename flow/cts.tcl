@@ -84,7 +84,8 @@ foreach sink $far_sinks {
   lassign $sink inst x y
   insert_buffer -buffer_cell $cts_sink_buffer -load_pins [get_pins [$inst getName]/CLK] \
     -buffer_name far_sink_buffer_$index -net_name far_sink_net_$index
-  set buffer [$block findInst far_sink_buffer_$index]
+  set buffer [[[$inst findITerm CLK] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   puts [format "%s/CLK buffered halfway to its clock driver" [$inst getName]]

@@ -70,6 +70,13 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
+# The fill, configuration and tile_ready registers at the top shift with
+# the partition's chains, so those inputs keep their functional minimum
+[[timing.port]]
+name = ["fill_*", "cfg_*", "tile_ready"]
+modes = ["shift"]
+input_ns = [0.02, 3.0]
+
 # Scan shift: 30% of the 10 ns period outside
 [[timing.port]]
 name = ["*"]
