@@ -27,3 +27,16 @@ if {$view eq "lef"} {
   unset_case_analysis [get_ports $case_ports]
   write_timing_model -library_name ${design}_$view -cell_name $design $view_dir/${design}_$view.lib
 }
+
+# The top holds every net into a data input to the edge that the
+# partition's constraints assume, and it learns that limit from the view
+if {$view ne "lef" && [info exists view_input_slew]} {
+  set file [open $view_dir/${design}_$view.lib]
+  set text [read $file]
+  close $file
+  regsub -all {(\n\s*pin\("[^"]+"\) \{\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $view_input_slew;" text
+  regsub -all {(\n\s*pin\("(?:clk|VDD|VSS)"\) \{\n\s*direction : input;)\n\s*max_transition : [0-9.]+;} $text {\1} text
+  set file [open $view_dir/${design}_$view.lib w]
+  puts -nonewline $file $text
+  close $file
+}

@@ -95,8 +95,10 @@ set drt_end_iteration 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rcx_rules $platform_dir/rcx_patterns.rules
 
-# Views for the top
+# Views for the top. Their data inputs carry the 100 ps edge that the
+# constraints assume at their drivers, as a limit for the top's repair.
 set abstract_stage final
+set view_input_slew 100
 
 # ECO on the routed database. Repair runs on extracted parasitics, so the
 # hold margin is the 5 ps that flat timing of the top costs, plus 3 ps for
