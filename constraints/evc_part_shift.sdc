@@ -10,7 +10,9 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drive and load
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set data_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y -input_transition_rise 100 -input_transition_fall 100 $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 5 [all_outputs]
 
 # On-chip variation
@@ -35,5 +37,10 @@ set functional_in [get_ports {rst_n fill_* job_valid job_data[*] tile_ready cfg_
 set functional_out [get_ports {job_ready buf_free tile_valid tile_last tile_data[*] stat_*}]
 set_input_delay {*}$clk_ref -max 3000 $functional_in
 set_input_delay {*}$clk_ref -min 0 $functional_in
+
+# The fill, configuration and tile_ready registers at the top are on scan
+# chains too and shift with the partition's, so those inputs keep the 20 ps
+# minimum of their functional budget
+set_input_delay {*}$clk_ref -min 20 [get_ports {fill_* cfg_* tile_ready}]
 set_output_delay {*}$clk_ref -max 3000 $functional_out
 set_output_delay {*}$clk_ref -min 0 $functional_out
