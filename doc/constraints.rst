@@ -1,0 +1,476 @@
+=================================
+Junagadh-MC Partition Constraints
+=================================
+
+The prediction partition ``evc_part`` is hardened once and placed eight
+times in the top, in four rows, as drawn on the west side of the spine and
+mirrored on the east. One set of constraints has to close all eight placed
+contexts, so each port's budget is taken from the worst of them. The set has
+two modes, ``func`` and ``shift``, in ``constraints/evc_part_func.sdc`` and
+``constraints/evc_part_shift.sdc``, and the sign-off configuration of the
+partition holds the same port budgets. This page describes the set as it is
+handed over, after the one rebudget from flat timing.
+
+Clock and margins
+=================
+
+``clk`` is the only clock, 1000 ps in ``func`` and 10 ns in ``shift``. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps. Every cell is derated by 5%
+both ways for on-chip variation, and the SRAM's cells by 10%, because its
+Liberty view is typical only. Each output drives 5 fF.
+
+Port budgets count from the mean clock arrival at the partition's
+registers. The SDC places every input and output delay against the register
+nearest that mean (a reference pin), so a budget means the same time at
+every corner and in every context, whatever the tree's latency. The period
+less the 30 ps of setup uncertainty is split between the top (outside) and
+the partition (inside). Every input goes to a register and every output
+comes from one within 10 um of its pin, so the partition keeps little and
+leaves most of each cycle to the top.
+
+Port budgets
+============
+
+The budgets below were derived once from the per-bit table of run *Second
+Flat Timing*, which timed the partition's third layout in all eight
+contexts of the top's second layout. For each port group the outside share
+used by the worst context at SS sets the maximum, and the smallest outside
+share at FF sets the minimum. Where the top's path has changed since that
+run (the staged job bus and the ``rst_n`` chain) the budget follows the
+staged path.
+
+.. list-table:: Port budgets in ``func`` (ps)
+   :header-rows: 1
+
+   * - ports
+     - outside, max
+     - outside, min
+     - inside
+     - worst context
+     - top-side path
+     - outside share used
+   * - ``fill_valid``, ``fill_last``, ``fill_data`` in
+     - 500
+     - 20
+     - 470
+     - ``u_part_4``
+     - S2 register, 60 um across
+     - 453
+   * - ``cfg_*`` in
+     - 500
+     - 20
+     - 470
+     - ``u_part_0``
+     - configuration register
+     - 311
+   * - ``job_valid``, ``job_data`` in
+     - 550
+     - 0
+     - 420
+     - ``u_part_6``
+     - J2 register, one hop under 265 um
+     - 692, before staging
+   * - ``job_ready`` out
+     - 650
+     - 0
+     - 320
+     - ``u_part_2``
+     - not read by the top's logic
+     - 673
+   * - ``buf_free`` out
+     - 650
+     - 0
+     - 320
+     - ``u_part_6``
+     - credit counter
+     - 206
+   * - ``stat_*`` out
+     - 650
+     - 0
+     - 320
+     - ``u_part_7``
+     - idle and counter logic
+     - 355
+   * - ``tile_valid`` out
+     - 620
+     - 0
+     - 350
+     - ``u_part_7``
+     - row collector, east copy
+     - 614
+   * - ``tile_last``, ``tile_data`` out
+     - 450
+     - 0
+     - 520
+     - ``u_part_7``
+     - row collector register
+     - 167
+   * - ``tile_ready`` in
+     - 450
+     - 20
+     - 520
+     - ``u_part_1``
+     - row collector register
+     - 215
+   * - ``rst_n`` in
+     - 500
+     - 0
+     - 470
+     - ``u_part_1``
+     - row reset register
+     - 517, before the chain
+   * - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - 500
+     - 0
+     - 470
+     - any
+     - held or gated in ``func``
+     - not timed
+
+The job bus was one net of about 450 um with eight loads when it was
+measured, and it now runs through the stages J0, J1 and J2, one hop of under
+265 um with five loads or fewer. Its budget of 550 ps leaves the partition
+420 ps, which its worst job inputs in that run (up to 507 ps inside, in
+``u_part_7``) did not meet, so the partition must be hardened again with it.
+``rst_n`` now comes from a reset register beside each row. ``job_ready``
+stays on the port as the job queue's not-full flag, and the top uses it only
+in its testbench assertions, so its 673 ps outside share is not a timed
+path of the top. The minimum of 20 ps on the fill, configuration and
+``tile_ready`` inputs lies below the smallest outside share that any
+context used at FF (26.8 ps on ``fill_data`` in ``u_part_2``, 66.3 ps on
+``cfg_et_en`` and 29.2 ps on ``tile_ready`` in ``u_part_7``).
+
+In ``shift`` every port gets 30% of the 10 ns period outside, 3 ns. The
+fill, configuration and ``tile_ready`` inputs keep their minimum of 20 ps,
+because the top's registers that drive them are on scan chains too and shift
+with the partition's.
+
+Input transition
+================
+
+The top holds every net into a partition data input to a transition of
+100 ps at SS. The partition's constraints assume exactly that edge. Each
+data input is driven by a ``BUFx2`` whose own input has a 100 ps rise and
+fall, so that the edge at the pin and the driver's strength both count.
+``clk`` is driven by a ``BUFx2`` with an ideal input edge, since the top's
+tree sets it. The partition's timing views are written without any driver,
+because ``write_timing_model`` would count it into every arc, and they carry
+a ``max_transition`` of 100 ps on every data input, so the top's repair and
+its sign-off hold their nets to it.
+
+Exceptions
+==========
+
+The partition's own set has no false or multicycle path. Its only mode
+settings are the case analysis of the scan controls, and the top adds two
+statements on the partitions' scan pins for the reason that its timing
+views cannot show the gates inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - statement
+     - where
+     - reason
+     - proof or assertion
+   * - ``scan_en`` and ``scan_mode`` at 0
+     - partition and top, ``func``
+     - functional mode: the scan flip-flops take D and the scan-out gates
+       are closed
+     - the SoC holds both low (*Junagadh-MC Integration Notes*, section
+       Test modes and scan); the partition and top testbenches fail
+       whenever ``scan_out`` is not 0 outside scan mode
+   * - ``scan_en`` and ``scan_mode`` at 1
+     - partition and top, ``shift``
+     - scan shift: every flip-flop takes SI and the scan-out gates pass the
+       chain tails
+     - the scan shift check passes a pattern through every chain with both
+       held high (*Junagadh-MC Project Checks*, section Scan shift)
+   * - ``u_part_*/scan_out[*]`` at 0
+     - top, ``func``
+     - the partition's scan-out gate is closed by ``scan_mode`` inside, which
+       its timing view cannot show; without it the flow repaired chain tails
+       that never toggle in this mode
+     - the partition testbench fails when ``scan_out`` is not 0 with
+       ``scan_mode`` low, and the four-state reset simulation fails on the
+       netlist when ``scan_out`` is unknown or not 0 after reset
+   * - no setup check from ``scan_in[*]`` to ``u_part_*/scan_in[*]``
+     - top, ``func``
+     - these ports reach only the first scan flip-flop of each partition
+       chain, whose SI input ``scan_en`` = 0 deselects inside the view;
+       without it run *First Flat Timing* read up to -570 ps on them in
+       ``func``
+     - the sign-off equivalence check (``rtl``) of the partition holds
+       ``scan_en`` and ``scan_mode`` at 0 and compares every register with
+       the RTL, in which no register reads ``scan_in``; open until it
+       passes on a partition layout (121 registers differed in run
+       *Partition Third Layout*, all through Yosys's FSM re-encoding, which
+       synthesis no longer does)
+
+Rebudget
+========
+
+The budgets before the rebudget were the plan's estimates: 600 ps outside
+for the fill and configuration inputs, 650 ps for the job bus both ways and
+for ``buf_free`` and ``stat_*``, 450 ps for the tile port both ways, 500 ps
+for ``rst_n`` and scan, and a minimum of 0 everywhere. The rebudget moved
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - before (max, min)
+     - after (max, min)
+     - why
+   * - ``fill_*``, ``cfg_*`` in
+     - 600, 0
+     - 500, 20
+     - at most 453 ps was used outside, so 100 ps more goes to the
+       partition; the 20 ps minimum, which every context's top path
+       exceeded at FF, is credited to the partition's hold checks
+   * - ``job_valid``, ``job_data`` in
+     - 650, 0
+     - 550, 0
+     - the staged bus needs less outside, and the partition's side took up
+       to 507 ps against 320
+   * - ``tile_valid`` out
+     - 450, 0
+     - 620, 0
+     - the east copies of rows 3 and 4 used 614 ps outside; the partition
+       drives it from a register at the pin
+   * - ``tile_ready`` in
+     - 450, 0
+     - 450, 20
+     - minimum only
+   * - every other port
+     - unchanged
+     - unchanged
+     - within budget in every context
+
+Before
+------
+
+From run *Second Flat Timing* (``func``, setup at SS, hold at FF), the worst
+slack of each port group in each copy and, in parentheses, the outside share
+of the same path against the budget of the time. The whole per-bit table is
+``runs/flat_port_budget_second.csv``. The scan ports have no setup check in
+``func``, and their hold slack is at least 66.5 ps in every copy.
+
+.. list-table:: Before: worst setup slack at SS, and the outside share used in parentheses (ps)
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - ``u_part_0``
+     - ``u_part_1``
+     - ``u_part_2``
+     - ``u_part_3``
+     - ``u_part_4``
+     - ``u_part_5``
+     - ``u_part_6``
+     - ``u_part_7``
+   * - ``fill_*`` in
+     - 600
+     - 254.6 (402)
+     - 282.9 (401)
+     - 321.3 (398)
+     - 348.2 (378)
+     - 257.9 (453)
+     - 276.9 (399)
+     - 305.5 (337)
+     - 324.0 (350)
+   * - ``cfg_*`` in
+     - 600
+     - 353.4 (311)
+     - 367.5 (298)
+     - 400.0 (256)
+     - 422.4 (230)
+     - 461.8 (201)
+     - 490.7 (168)
+     - 489.4 (176)
+     - 507.5 (156)
+   * - ``job_valid``, ``job_data`` in
+     - 650
+     - 379.8 (273)
+     - 384.1 (264)
+     - 223.5 (422)
+     - 262.4 (394)
+     - -48.3 (631)
+     - -20.7 (556)
+     - -175.6 (692)
+     - -168.0 (678)
+   * - ``job_ready`` out
+     - 650
+     - 117.8 (574)
+     - 126.0 (574)
+     - 20.6 (673)
+     - 216.4 (466)
+     - 122.4 (555)
+     - 114.2 (567)
+     - 19.7 (652)
+     - 25.2 (659)
+   * - ``buf_free`` out
+     - 650
+     - 706.2 (-2)
+     - 723.9 (-10)
+     - 620.2 (83)
+     - 570.3 (127)
+     - 670.3 (45)
+     - 609.8 (96)
+     - 498.5 (206)
+     - 621.8 (88)
+   * - ``stat_*`` out
+     - 650
+     - 680.1 (-10)
+     - 662.4 (5)
+     - 479.7 (195)
+     - 468.2 (181)
+     - 415.1 (251)
+     - 609.6 (55)
+     - 499.6 (165)
+     - 310.8 (355)
+   * - ``tile_*`` out
+     - 450
+     - 311.0 (282)
+     - 308.5 (304)
+     - 59.9 (552)
+     - 101.9 (500)
+     - 8.9 (601)
+     - -8.9 (613)
+     - 24.3 (578)
+     - -16.5 (614)
+   * - ``tile_ready`` in
+     - 450
+     - 242.6 (214)
+     - 243.5 (215)
+     - 282.7 (185)
+     - 297.6 (154)
+     - 273.3 (186)
+     - 293.9 (162)
+     - 379.7 (79)
+     - 378.1 (73)
+   * - ``rst_n`` in
+     - 500
+     - 101.1 (417)
+     - -12.0 (517)
+     - 252.3 (266)
+     - 339.3 (178)
+     - 106.2 (407)
+     - 240.0 (274)
+     - 34.1 (486)
+     - 56.7 (463)
+
+.. list-table:: Before: worst hold slack at FF, and the outside share used in parentheses (ps)
+   :header-rows: 1
+
+   * - ports
+     - minimum
+     - ``u_part_0``
+     - ``u_part_1``
+     - ``u_part_2``
+     - ``u_part_3``
+     - ``u_part_4``
+     - ``u_part_5``
+     - ``u_part_6``
+     - ``u_part_7``
+   * - ``fill_*`` in
+     - 0
+     - 80.0 (83)
+     - 59.9 (67)
+     - 49.0 (27)
+     - 38.2 (33)
+     - 52.4 (47)
+     - 17.5 (27)
+     - 29.2 (38)
+     - 25.3 (27)
+   * - ``cfg_*`` in
+     - 0
+     - 189.9 (147)
+     - 176.0 (135)
+     - 204.2 (154)
+     - 181.5 (134)
+     - 150.6 (107)
+     - 121.2 (82)
+     - 121.3 (82)
+     - 102.8 (66)
+   * - ``job_valid``, ``job_data`` in
+     - 0
+     - 67.6 (58)
+     - 57.7 (50)
+     - 142.9 (103)
+     - 115.8 (92)
+     - 210.9 (184)
+     - 124.9 (118)
+     - 264.5 (247)
+     - 250.0 (234)
+   * - ``job_ready`` out
+     - 0
+     - 218.4 (198)
+     - 221.9 (206)
+     - 282.0 (265)
+     - 176.6 (163)
+     - 231.3 (213)
+     - 245.3 (232)
+     - 296.6 (281)
+     - 293.1 (279)
+   * - ``buf_free`` out
+     - 0
+     - 10.5 (-1)
+     - 3.9 (-3)
+     - 68.2 (60)
+     - 87.8 (82)
+     - 20.8 (17)
+     - 53.9 (52)
+     - 121.8 (116)
+     - 54.2 (53)
+   * - ``stat_*`` out
+     - 0
+     - 32.2 (-0)
+     - 33.6 (5)
+     - 66.5 (34)
+     - 143.4 (113)
+     - 177.4 (148)
+     - 55.8 (32)
+     - 56.4 (28)
+     - 232.6 (212)
+   * - ``tile_*`` out
+     - 0
+     - 44.4 (3)
+     - 51.7 (10)
+     - 60.1 (21)
+     - 80.2 (41)
+     - 56.9 (10)
+     - 76.3 (33)
+     - 61.7 (25)
+     - 76.8 (41)
+   * - ``tile_ready`` in
+     - 0
+     - 129.6 (110)
+     - 120.9 (103)
+     - 99.5 (84)
+     - 73.8 (59)
+     - 117.8 (103)
+     - 90.4 (78)
+     - 50.9 (36)
+     - 41.1 (29)
+   * - ``rst_n`` in
+     - 0
+     - 254.9 (242)
+     - 318.8 (303)
+     - 163.9 (151)
+     - 107.4 (91)
+     - 237.2 (224)
+     - 161.2 (156)
+     - 290.7 (284)
+     - 270.9 (268)
+
+After
+-----
+
+**Open.** The table after the rebudget needs a flat timing of the
+partition hardened with these constraints, placed in a top with the staged
+job bus and the ``rst_n`` chain. No such pair has been built yet. When it
+has, the same two tables, by port group and copy with the new budgets, go
+here, and each port's budget and worst slack in every context go into a
+per-bit table beside the first two.
