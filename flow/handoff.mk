@@ -44,7 +44,10 @@ endef
 # One heavy tool at a time: the top's database alone takes several GB
 .NOTPARALLEL: handoff pictures
 
-handoff: $(HO_VIEWS) $(HO_CHECKS) $(HO)/MANIFEST
+# The manifest is written afresh on every run, so that it names the
+# commit and build of this run
+handoff: $(HO_VIEWS) $(HO_CHECKS)
+	@sh flow/handoff_manifest.sh $(HO) $(BUILD) "$(HANDOFF_RUN)"
 
 # Copies of what the flow wrote: GDS, the partition's abstract and timing
 # views (the top was built on these), netlists, parasitics and the scan
@@ -53,22 +56,24 @@ $(HO)/gds/%.gds: $(BUILD)/%/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HO)/spef/%.spef: $(BUILD)/%/final.spef
+# The finish stage writes the netlist, DEF and parasitics with the final
+# database, which is their only target
+$(HO)/spef/%.spef: $(BUILD)/%/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(BUILD)/$*/final.spef $@
 
 # The chain report is written with the scan stitching, ahead of the final database
 $(HO)/scan/%_chains.txt: $(BUILD)/%/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/$*/reports/scan_chains.txt $@
 
-$(HO)/verilog/evc_part.v: $(HO_PART)/final.v
+$(HO)/verilog/evc_part.v: $(HO_PART)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HO_PART)/final.v $@
 
-$(HO)/verilog/evc_inter.v: $(HO_TOP)/final.v
+$(HO)/verilog/evc_inter.v: $(HO_TOP)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(HO_TOP)/final.v $@
 
 $(HO)/lef/evc_part.lef: $(HO_PART)/evc_part.lef
 	@mkdir -p $(@D)
@@ -85,17 +90,17 @@ $(HO)/verilog/evc_part_pg.v: $(HO_PART)/final.odb flow/handoff_views.tcl
 $(HO)/lef/evc_inter.lef $(HO)/verilog/evc_inter_pg.v &: $(HO_TOP)/final.odb flow/handoff_views.tcl
 	$(call handoff_openroad,evc_inter_physical,flow/handoff_views.tcl,LEVEL=evc_inter VIEW=physical WRITE_LEF=1)
 
-$(HO)/lib/evc_inter_%.lib: $(HO_TOP)/final.odb $(HO_TOP)/final.spef $(HO)/lib/evc_part_%.lib \
+$(HO)/lib/evc_inter_%.lib: $(HO_TOP)/final.odb $(HO)/lib/evc_part_%.lib \
     flow/handoff_views.tcl constraints/evc_inter_func.sdc
 	$(call handoff_openroad,evc_inter_$*,flow/handoff_views.tcl,LEVEL=evc_inter VIEW=$*)
 
-$(HO)/sdc/evc_part_%.sdc: $(HO_PART)/final.v $(HO_PART)/final.spef constraints/evc_part_%.sdc flow/handoff_sdc.tcl
+$(HO)/sdc/evc_part_%.sdc: $(HO_PART)/final.odb constraints/evc_part_%.sdc flow/handoff_sdc.tcl
 	@mkdir -p $(@D) $(HO)/logs
 	@echo "sta handoff evc_part $* constraints"
 	@LEVEL=evc_part MODE=$* BUILD=$(BUILD) HANDOFF_OUT=$(HO) sta -no_init -no_splash -exit flow/handoff_sdc.tcl \
 	  > $(HO)/logs/sdc_evc_part_$*.log 2>&1 || { tail -20 $(HO)/logs/sdc_evc_part_$*.log; exit 1; }
 
-$(HO)/sdc/evc_inter_%.sdc: $(HO_TOP)/final.v $(HO_TOP)/final.spef constraints/evc_inter_%.sdc flow/handoff_sdc.tcl \
+$(HO)/sdc/evc_inter_%.sdc: $(HO_TOP)/final.odb constraints/evc_inter_%.sdc flow/handoff_sdc.tcl \
     $(HO)/lib/evc_part_ss.lib $(HO)/lib/evc_part_ff.lib
 	@mkdir -p $(@D) $(HO)/logs
 	@echo "sta handoff evc_inter $* constraints"
@@ -135,9 +140,6 @@ $(HO)/checks/timing_evc_inter_%.pass: $(HO)/sdc/evc_inter_%.sdc $(HO)/spef/evc_i
 	$(call handoff_readback,timing_evc_inter_$*,env LEVEL=evc_inter MODE=$* VIEW_DIR=$(HO)/lib NETLIST=$(HO)/verilog/evc_inter.v \
 	  SDC=$(HO)/sdc/evc_inter_$*.sdc SPEF=$(HO)/spef/evc_inter.spef sta -no_init -no_splash -exit flow/handoff_read_timing.tcl)
 
-$(HO)/MANIFEST: $(HO_VIEWS) $(HO_CHECKS) flow/handoff_manifest.sh
-	@sh flow/handoff_manifest.sh $(HO) $(BUILD) "$(HANDOFF_RUN)"
-
 # Layout pictures from the final DEF: macros, cell placement, pins, and at
 # the top the partitions, fences and keep-out
 HO_LEFS := $(HO_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(HO_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -145,14 +147,14 @@ HO_LEFS := $(HO_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(HO_KIT)/lef/asap7sc7p
 
 pictures: $(PICTURE_DIR)/evc_part/layout.png $(PICTURE_DIR)/evc_inter/layout.png
 
-$(PICTURE_DIR)/evc_part/layout.png: $(HO_PART)/final.def flow/picture_layout.py
+$(PICTURE_DIR)/evc_part/layout.png: $(HO_PART)/final.odb flow/picture_layout.py
 	@mkdir -p $(@D)
 	@echo "klayout evc_part picture"
-	@klayout -zz -r flow/picture_layout.py -rd design=evc_part -rd def_file=$< -rd lefs="$(HO_LEFS)" \
+	@klayout -zz -r flow/picture_layout.py -rd design=evc_part -rd def_file=$(HO_PART)/final.def -rd lefs="$(HO_LEFS)" \
 	  -rd out=$@ -rd width=1200
 
-$(PICTURE_DIR)/evc_inter/layout.png: $(HO_TOP)/final.def $(HO_PART)/evc_part.lef flow/picture_layout.py
+$(PICTURE_DIR)/evc_inter/layout.png: $(HO_TOP)/final.odb $(HO_PART)/evc_part.lef flow/picture_layout.py
 	@mkdir -p $(@D)
 	@echo "klayout evc_inter picture"
-	@klayout -zz -r flow/picture_layout.py -rd design=evc_inter -rd def_file=$< \
+	@klayout -zz -r flow/picture_layout.py -rd design=evc_inter -rd def_file=$(HO_TOP)/final.def \
 	  -rd lefs="$(HO_LEFS) $(HO_PART)/evc_part.lef" -rd out=$@ -rd width=1200
