@@ -2,6 +2,7 @@
 # netlist and parasitics (OpenSTA)
 source flow/asap7.tcl
 source flow/$::env(LEVEL)_config.tcl
+suppress_msg 1212 1140
 
 set mode $::env(MODE)
 set build_dir $::env(BUILD)/$design
@@ -21,10 +22,10 @@ read_verilog $build_dir/final.v
 link_design $design
 foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
 
-# The project's SDC places each port budget against the register nearest
-# the mean clock arrival, which needs the propagated tree and the helper
-# that the SDC sources. The written file names that register as a
-# reference pin and stands alone.
+# The SDC places each port budget against the register nearest the mean
+# clock arrival, which needs the propagated tree and the sign-off
+# command's SDC procedures. The written file names that register as a
+# reference pin and needs neither.
 set ::clock_tree_built 1
 read_sdc [set sdc_$mode]
 write_sdc -no_timestamp $handoff_dir/sdc/${design}_$mode.sdc
