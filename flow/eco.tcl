@@ -92,15 +92,47 @@ if {$step eq "extract"} {
   # Where a new cell takes a kept pin's access (DRT-1231), the route step
   # stops and the unblock step frees that instance's nets for a retry.
   if {$eco_keep_wires} {
-    set touched {}
+    set changed {}
+    set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
+    set buckets {}
     foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      dict lappend buckets "[expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]" $inst
       set name [$inst getName]
       if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+      lappend changed $inst
+    }
+
+    # Cells beside a new or moved one lose the access points that the router
+    # had found for their pins (DRT-1231), so their nets are routed afresh too
+    set halo [expr {[$block getDbUnitsPerMicron] / 2}]
+    set reroute {}
+    foreach inst $changed {
+      dict set reroute $inst 1
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] - $halo}]
+      set x1 [expr {[$box xMax] + $halo}]
+      set y0 [expr {[$box yMin] - $halo}]
+      set y1 [expr {[$box yMax] + $halo}]
+      for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+        for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+          if {![dict exists $buckets "$bx $by"]} continue
+          foreach other [dict get $buckets "$bx $by"] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+            dict set reroute $other 1
+          }
+        }
+      }
+    }
+    set touched {}
+    foreach inst [dict keys $reroute] {
       foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
       }
     }
+    puts "eco: [llength $changed] new or changed cells, [dict size $reroute] with their neighbours"
     set destroyed 0
     dict for {name net} $touched {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
