@@ -11,6 +11,7 @@ FLOW_COMMON := flow/asap7.tcl flow/load.tcl flow/report.tcl
 PART_DEPS := flow/evc_part_config.tcl constraints/evc_part_func.sdc $(FLOW_COMMON)
 TOP_DEPS := flow/evc_inter_config.tcl constraints/evc_inter_func.sdc $(FLOW_COMMON)
 RTL := $(wildcard rtl/*.sv)
+PART_RTL := rtl/evc_clock_gate.sv rtl/evc_scan_gate.sv rtl/evc_sram_256x64.sv $(wildcard rtl/evc_part*.sv)
 
 # $(call openroad,LEVEL,STAGE,SCRIPT[,ENVIRONMENT]): one stage in its own session
 define openroad
@@ -44,7 +45,7 @@ part-gpl: $(PART)/gpl.odb
 part-place: $(PART)/place.odb
 part-abstract: $(PART_VIEWS)
 
-$(PART)/synth.v: $(RTL) flow/synth.tcl flow/asap7.tcl flow/evc_part_config.tcl
+$(PART)/synth.v: $(PART_RTL) flow/synth.tcl flow/asap7.tcl flow/evc_part_config.tcl
 	$(call yosys,evc_part)
 
 $(PART)/floorplan.odb: $(PART)/synth.v flow/evc_part_floorplan.tcl flow/scan.tcl flow/pins.tcl $(PART_DEPS)
