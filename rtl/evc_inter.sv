@@ -1,7 +1,8 @@
 // Inter-prediction unit top level
-// Descriptors enter at the south end, are expanded into jobs and dispatched to eight prediction partitions, whose
-// window fills travel north along the spine stages. Finished tiles come back through one collector stage per row
-// and leave at the north end in dispatch order. Control and status registers sit behind an AXI4-Lite slave on aclk.
+// Descriptors enter at the south end, are expanded into jobs and dispatched to eight prediction partitions. Jobs and
+// their window fills travel north through register stages on the spine. Finished tiles come back through one
+// collector stage per row and leave at the north end in dispatch order. Control and status registers sit behind an
+// AXI4-Lite slave on aclk.
 module evc_inter (
   input  logic         clk,
   input  logic         aclk,
@@ -41,16 +42,45 @@ module evc_inter (
   output logic [35:0]  scan_out
 );
 
-  // core reset through one register
-  // The port handshakes also drop on rst_n itself, so no port takes a transfer once the reset has been sampled.
-  logic reset_n_q;
+  // core reset chain
+  // rst_n passes two registers on its way to every flip-flop of the unit: reset_south_q beside the pin, then
+  // reset_top_q for the top's own logic and one register beside the partition pins of each row. The whole unit
+  // therefore enters and leaves reset on the same edge. The port handshakes also drop on rst_n itself, so no port
+  // takes a transfer once the reset has been sampled, and they rise only after the chain has released the logic.
+  // Each chain register carries keep so that synthesis does not merge the five copies, which are placed apart.
+  logic reset_south_q;
+  logic reset_top_q;
+  logic reset_row1_q;
+  logic reset_row2_q;
+  logic reset_row3_q;
+  logic reset_row4_q;
   logic port_rst_n;
 
   always_ff @(posedge clk) begin
-    reset_n_q <= rst_n;
+    reset_south_q <= rst_n;
   end
 
-  assign port_rst_n = rst_n && reset_n_q;
+  (* keep *) always_ff @(posedge clk) begin
+    reset_top_q <= reset_south_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_row1_q <= reset_south_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_row2_q <= reset_south_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_row3_q <= reset_south_q;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    reset_row4_q <= reset_south_q;
+  end
+
+  assign port_rst_n = rst_n && reset_south_q && reset_top_q;
 
   // registers
   logic        request;
@@ -111,7 +141,7 @@ module evc_inter (
 
   evc_inter_regs u_regs (
     .clk               (clk),
-    .rst_n             (reset_n_q),
+    .rst_n             (reset_top_q),
     .port_rst_n        (port_rst_n),
     .request           (request),
     .request_write     (request_write),
@@ -157,7 +187,7 @@ module evc_inter (
 
   evc_inter_intake u_intake (
     .clk                 (clk),
-    .rst_n               (reset_n_q),
+    .rst_n               (reset_top_q),
     .port_rst_n          (port_rst_n),
     .scan_en             (scan_en),
     .enable              (ctrl_enable),
@@ -187,16 +217,16 @@ module evc_inter (
     .empty               (intake_empty)
   );
 
-  // expansion and job word
+  // expansion and job word, whose register is J0
   logic         job_full;
-  logic [305:0] job_data;
+  logic [305:0] job_j0_data;
   logic         job_unit_last;
   logic         job_taken;
   logic         expand_idle;
 
   evc_inter_expand u_expand (
     .clk                 (clk),
-    .rst_n               (reset_n_q),
+    .rst_n               (reset_top_q),
     .port_rst_n          (port_rst_n),
     .scan_en             (scan_en),
     .unit_valid          (unit_valid),
@@ -215,15 +245,14 @@ module evc_inter (
     .unit_refine_enable  (unit_refine_enable),
     .unit_release        (unit_release),
     .job_full            (job_full),
-    .job_data            (job_data),
+    .job_data            (job_j0_data),
     .job_unit_last       (job_unit_last),
     .job_taken           (job_taken),
     .idle                (expand_idle)
   );
 
   // dispatcher
-  logic [7:0] job_valid;
-  logic [7:0] job_ready;
+  logic [7:0] job_j0_valid;
   logic [7:0] buf_free;
   logic       order_full;
   logic       order_empty;
@@ -237,14 +266,13 @@ module evc_inter (
 
   evc_inter_dispatch u_dispatch (
     .clk                 (clk),
-    .rst_n               (reset_n_q),
+    .rst_n               (reset_top_q),
     .port_rst_n          (port_rst_n),
     .job_full            (job_full),
-    .job_beats_minus_one (job_data[13:7]),
+    .job_beats_minus_one (job_j0_data[13:7]),
     .job_unit_last       (job_unit_last),
     .job_taken           (job_taken),
-    .job_valid           (job_valid),
-    .job_ready           (job_ready),
+    .job_valid           (job_j0_valid),
     .buf_free            (buf_free),
     .order_full          (order_full),
     .order_push          (order_push),
@@ -268,7 +296,7 @@ module evc_inter (
     .DEPTH (32)
   ) u_order_queue (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_top_q),
     .port_rst_n (port_rst_n),
     .push       (order_push),
     .push_data  (order_data),
@@ -276,6 +304,36 @@ module evc_inter (
     .head       (order_head),
     .empty      (order_empty),
     .full       (order_full)
+  );
+
+  // job bus: row 1 from J0, rows 2 and 3 from J1, row 4 from J2
+  logic [305:0] job_j1_data;
+  logic [5:0]   job_j1_valid;
+  logic [305:0] job_j2_data;
+  logic [1:0]   job_j2_valid;
+
+  evc_inter_job_stage #(
+    .TARGETS (6)
+  ) u_job_j1 (
+    .clk       (clk),
+    .rst_n     (reset_top_q),
+    .scan_en   (scan_en),
+    .data_in   (job_j0_data),
+    .valid_in  (job_j0_valid[7:2]),
+    .data_out  (job_j1_data),
+    .valid_out (job_j1_valid)
+  );
+
+  evc_inter_job_stage #(
+    .TARGETS (2)
+  ) u_job_j2 (
+    .clk       (clk),
+    .rst_n     (reset_top_q),
+    .scan_en   (scan_en),
+    .data_in   (job_j1_data),
+    .valid_in  (job_j1_valid[5:4]),
+    .data_out  (job_j2_data),
+    .valid_out (job_j2_valid)
   );
 
   // fill spine: row 1 from S0, rows 2 and 3 from S1, row 4 from S2
@@ -296,7 +354,7 @@ module evc_inter (
     .TARGETS (8)
   ) u_spine_s0 (
     .clk           (clk),
-    .rst_n         (reset_n_q),
+    .rst_n         (reset_top_q),
     .scan_en       (scan_en),
     .load          (fill_ready),
     .data_in       (fill_data),
@@ -313,7 +371,7 @@ module evc_inter (
     .TARGETS (6)
   ) u_spine_s1 (
     .clk           (clk),
-    .rst_n         (reset_n_q),
+    .rst_n         (reset_top_q),
     .scan_en       (scan_en),
     .load          (spine_s0_valid[7:2] != 6'd0),
     .data_in       (spine_s0_data),
@@ -330,7 +388,7 @@ module evc_inter (
     .TARGETS (2)
   ) u_spine_s2 (
     .clk           (clk),
-    .rst_n         (reset_n_q),
+    .rst_n         (reset_top_q),
     .scan_en       (scan_en),
     .load          (spine_s1_valid[5:4] != 2'd0),
     .data_in       (spine_s1_data),
@@ -358,7 +416,7 @@ module evc_inter (
 
   evc_inter_collect_row u_collect_row1 (
     .clk            (clk),
-    .rst_n          (reset_n_q),
+    .rst_n          (reset_top_q),
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .go             (collect_go),
@@ -379,7 +437,7 @@ module evc_inter (
 
   evc_inter_collect_row u_collect_row2 (
     .clk            (clk),
-    .rst_n          (reset_n_q),
+    .rst_n          (reset_top_q),
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .go             (collect_go),
@@ -400,7 +458,7 @@ module evc_inter (
 
   evc_inter_collect_row u_collect_row3 (
     .clk            (clk),
-    .rst_n          (reset_n_q),
+    .rst_n          (reset_top_q),
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .go             (collect_go),
@@ -421,7 +479,7 @@ module evc_inter (
 
   evc_inter_collect_row u_collect_row4 (
     .clk            (clk),
-    .rst_n          (reset_n_q),
+    .rst_n          (reset_top_q),
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .go             (collect_go),
@@ -442,7 +500,7 @@ module evc_inter (
 
   evc_inter_collect u_collect (
     .clk             (clk),
-    .rst_n           (reset_n_q),
+    .rst_n           (reset_top_q),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .order_empty     (order_empty),
@@ -467,7 +525,7 @@ module evc_inter (
   logic [7:0] stat_busy_q;
 
   always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
+    if (!reset_top_q) begin
       stat_busy_q <= '0;
       idle_q      <= 1'b1;
     end else begin
@@ -489,13 +547,13 @@ module evc_inter (
   // partitions, row 1 (south) to row 4 (north), even west and odd east
   evc_part u_part_0 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row1_q),
     .fill_valid (spine_s0_valid[0]),
     .fill_data  (spine_s0_data),
     .fill_last  (spine_s0_last),
-    .job_valid  (job_valid[0]),
-    .job_ready  (job_ready[0]),
-    .job_data   (job_data),
+    .job_valid  (job_j0_valid[0]),
+    .job_ready  (),
+    .job_data   (job_j0_data),
     .buf_free   (buf_free[0]),
     .tile_valid (tile_valid[0]),
     .tile_ready (tile_ready[0]),
@@ -512,13 +570,13 @@ module evc_inter (
 
   evc_part u_part_1 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row1_q),
     .fill_valid (spine_s0_valid[1]),
     .fill_data  (spine_s0_data),
     .fill_last  (spine_s0_last),
-    .job_valid  (job_valid[1]),
-    .job_ready  (job_ready[1]),
-    .job_data   (job_data),
+    .job_valid  (job_j0_valid[1]),
+    .job_ready  (),
+    .job_data   (job_j0_data),
     .buf_free   (buf_free[1]),
     .tile_valid (tile_valid[1]),
     .tile_ready (tile_ready[1]),
@@ -535,13 +593,13 @@ module evc_inter (
 
   evc_part u_part_2 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row2_q),
     .fill_valid (spine_s1_valid[0]),
     .fill_data  (spine_s1_data),
     .fill_last  (spine_s1_last),
-    .job_valid  (job_valid[2]),
-    .job_ready  (job_ready[2]),
-    .job_data   (job_data),
+    .job_valid  (job_j1_valid[0]),
+    .job_ready  (),
+    .job_data   (job_j1_data),
     .buf_free   (buf_free[2]),
     .tile_valid (tile_valid[2]),
     .tile_ready (tile_ready[2]),
@@ -558,13 +616,13 @@ module evc_inter (
 
   evc_part u_part_3 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row2_q),
     .fill_valid (spine_s1_valid[1]),
     .fill_data  (spine_s1_data),
     .fill_last  (spine_s1_last),
-    .job_valid  (job_valid[3]),
-    .job_ready  (job_ready[3]),
-    .job_data   (job_data),
+    .job_valid  (job_j1_valid[1]),
+    .job_ready  (),
+    .job_data   (job_j1_data),
     .buf_free   (buf_free[3]),
     .tile_valid (tile_valid[3]),
     .tile_ready (tile_ready[3]),
@@ -581,13 +639,13 @@ module evc_inter (
 
   evc_part u_part_4 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row3_q),
     .fill_valid (spine_s1_valid[2]),
     .fill_data  (spine_s1_data),
     .fill_last  (spine_s1_last),
-    .job_valid  (job_valid[4]),
-    .job_ready  (job_ready[4]),
-    .job_data   (job_data),
+    .job_valid  (job_j1_valid[2]),
+    .job_ready  (),
+    .job_data   (job_j1_data),
     .buf_free   (buf_free[4]),
     .tile_valid (tile_valid[4]),
     .tile_ready (tile_ready[4]),
@@ -604,13 +662,13 @@ module evc_inter (
 
   evc_part u_part_5 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row3_q),
     .fill_valid (spine_s1_valid[3]),
     .fill_data  (spine_s1_data),
     .fill_last  (spine_s1_last),
-    .job_valid  (job_valid[5]),
-    .job_ready  (job_ready[5]),
-    .job_data   (job_data),
+    .job_valid  (job_j1_valid[3]),
+    .job_ready  (),
+    .job_data   (job_j1_data),
     .buf_free   (buf_free[5]),
     .tile_valid (tile_valid[5]),
     .tile_ready (tile_ready[5]),
@@ -627,13 +685,13 @@ module evc_inter (
 
   evc_part u_part_6 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row4_q),
     .fill_valid (spine_s2_valid[0]),
     .fill_data  (spine_s2_data),
     .fill_last  (spine_s2_last),
-    .job_valid  (job_valid[6]),
-    .job_ready  (job_ready[6]),
-    .job_data   (job_data),
+    .job_valid  (job_j2_valid[0]),
+    .job_ready  (),
+    .job_data   (job_j2_data),
     .buf_free   (buf_free[6]),
     .tile_valid (tile_valid[6]),
     .tile_ready (tile_ready[6]),
@@ -650,13 +708,13 @@ module evc_inter (
 
   evc_part u_part_7 (
     .clk        (clk),
-    .rst_n      (reset_n_q),
+    .rst_n      (reset_row4_q),
     .fill_valid (spine_s2_valid[1]),
     .fill_data  (spine_s2_data),
     .fill_last  (spine_s2_last),
-    .job_valid  (job_valid[7]),
-    .job_ready  (job_ready[7]),
-    .job_data   (job_data),
+    .job_valid  (job_j2_valid[1]),
+    .job_ready  (),
+    .job_data   (job_j2_data),
     .buf_free   (buf_free[7]),
     .tile_valid (tile_valid[7]),
     .tile_ready (tile_ready[7]),

@@ -2,7 +2,9 @@
 // Address and data are taken into holding registers, and one access at a time goes to the register file on the core
 // clock with a four-phase request and acknowledge, which needs no synchronizer because the clocks are synchronous.
 // Accesses take effect in the order of acceptance, a write completed on the edge that takes a read going first.
-// While the core is in reset no channel is ready, and an access in progress completes with SLVERR.
+// While the core is in reset no channel is ready, and an access in progress completes with SLVERR. The core counts
+// as in reset from the first edge at which rst_n is low until core_up rises, which follows the end of the core's
+// reset chain, so no access reaches the register file before it has left reset.
 module evc_inter_axi (
   input  logic        aclk,
   input  logic        aresetn,

@@ -1,8 +1,9 @@
 // Dispatcher: partition choice, job bus and fill steering
-// A finished job goes to a partition holding a buffer credit, preferably one with both buffers free, and is offered
-// there until taken, which puts it into the fill queue with its beat count. The fill head owns fill_ready, counts its
-// job's beats and marks the last one itself. A port fill_last that disagrees with the count sets the fill error with
-// the job number, and the count wins.
+// A finished job goes to a partition holding a buffer credit, preferably one with both buffers free. It is sent for
+// one cycle from the job register J0 and counted as taken there, because a credit guarantees the partition a queue
+// entry, and it enters the fill queue with its beat count. The fill head owns fill_ready, counts its job's beats and
+// marks the last one itself. A port fill_last that disagrees with the count sets the fill error with the job number,
+// and the count wins.
 module evc_inter_dispatch (
   input  logic        clk,
   input  logic        rst_n,
@@ -12,7 +13,6 @@ module evc_inter_dispatch (
   input  logic        job_unit_last,
   output logic        job_taken,
   output logic [7:0]  job_valid,
-  input  logic [7:0]  job_ready,
   input  logic [7:0]  buf_free,
   input  logic        order_full,
   output logic        order_push,
@@ -39,7 +39,7 @@ module evc_inter_dispatch (
   logic [2:0]  any_partition;
   logic [2:0]  choice;
   logic        assign_job;
-  logic        accept_job;
+  logic        send_job;
   logic        queue_full;
 
   // partition choice, starting after the previous choice
@@ -64,9 +64,9 @@ module evc_inter_dispatch (
 
   assign choice     = free_found ? free_partition : any_partition;
   assign assign_job = job_full && !offering_q && any_found && !order_full && !queue_full;
-  assign accept_job = offering_q && ((job_valid_q & job_ready) != 8'd0);
+  assign send_job   = offering_q;
 
-  // job bus
+  // job bus register J0, one cycle per job
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       previous_q        <= 3'd7;
@@ -78,7 +78,7 @@ module evc_inter_dispatch (
       offering_q        <= 1'b1;
       offer_partition_q <= choice;
       job_valid_q       <= 8'd1 << choice;
-    end else if (accept_job) begin
+    end else begin
       offering_q  <= 1'b0;
       job_valid_q <= '0;
     end
@@ -109,9 +109,9 @@ module evc_inter_dispatch (
     end
   end
 
-  assign job_taken  = accept_job;
+  assign job_taken  = send_job;
   assign job_valid  = job_valid_q;
-  assign order_push = accept_job;
+  assign order_push = send_job;
   assign order_data = {job_unit_last, offer_partition_q};
 
   // fill queue: partition and beat count of every taken job
@@ -127,7 +127,7 @@ module evc_inter_dispatch (
     .clk        (clk),
     .rst_n      (rst_n),
     .port_rst_n (port_rst_n),
-    .push       (accept_job),
+    .push       (send_job),
     .push_data  ({job_beats_minus_one, offer_partition_q}),
     .pop        (queue_pop),
     .head       (queue_head),
@@ -136,6 +136,8 @@ module evc_inter_dispatch (
   );
 
   // fill head
+  // Both outcomes of a cycle, with and without a beat, are formed from registers alone, and fill_valid only selects
+  // between them. The port's input delay leaves too little of the cycle for the queue and head logic behind it.
   logic        head_valid_q;
   logic [2:0]  head_partition_q;
   logic [6:0]  head_remaining_q;
@@ -146,11 +148,48 @@ module evc_inter_dispatch (
   logic        accept_beat;
   logic        head_done;
   logic        head_valid_next;
+  logic        pop_idle;
+  logic        pop_beat;
+  logic        valid_idle;
+  logic        valid_beat;
+  logic [2:0]  partition_idle;
+  logic [2:0]  partition_beat;
+  logic [6:0]  remaining_idle;
+  logic [6:0]  remaining_beat;
+  logic        last_idle;
+  logic        last_beat;
+
+  // no beat: a missing head is loaded from the queue
+  assign pop_idle   = !head_valid_q && !queue_empty;
+  assign valid_idle = head_valid_q || !queue_empty;
+
+  // a beat: count down, or load the next job after the last beat
+  assign pop_beat   = head_last_q && !queue_empty;
+  assign valid_beat = !head_last_q || !queue_empty;
+
+  always_comb begin
+    partition_idle = head_partition_q;
+    remaining_idle = head_remaining_q;
+    last_idle      = head_last_q;
+    if (pop_idle) begin
+      partition_idle = queue_head[2:0];
+      remaining_idle = queue_head[9:3];
+      last_idle      = (queue_head[9:3] == 7'd0);
+    end
+    partition_beat = head_partition_q;
+    remaining_beat = head_remaining_q - 7'd1;
+    last_beat      = (head_remaining_q == 7'd1);
+    if (pop_beat) begin
+      partition_beat = queue_head[2:0];
+      remaining_beat = queue_head[9:3];
+      last_beat      = (queue_head[9:3] == 7'd0);
+    end
+  end
 
   assign accept_beat     = fill_valid && fill_ready_q;
   assign head_done       = accept_beat && head_last_q;
-  assign queue_pop       = (!head_valid_q || head_done) && !queue_empty;
-  assign head_valid_next = queue_pop || (head_valid_q && !head_done);
+  assign queue_pop       = accept_beat ? pop_beat : pop_idle;
+  assign head_valid_next = accept_beat ? valid_beat : valid_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,15 +198,10 @@ module evc_inter_dispatch (
       head_remaining_q <= 7'd0;
       head_last_q      <= 1'b0;
     end else begin
-      head_valid_q <= head_valid_next;
-      if (queue_pop) begin
-        head_partition_q <= queue_head[2:0];
-        head_remaining_q <= queue_head[9:3];
-        head_last_q      <= (queue_head[9:3] == 7'd0);
-      end else if (accept_beat) begin
-        head_remaining_q <= head_remaining_q - 7'd1;
-        head_last_q      <= (head_remaining_q == 7'd1);
-      end
+      head_valid_q     <= head_valid_next;
+      head_partition_q <= accept_beat ? partition_beat : partition_idle;
+      head_remaining_q <= accept_beat ? remaining_beat : remaining_idle;
+      head_last_q      <= accept_beat ? last_beat : last_idle;
     end
   end
 
@@ -201,7 +235,7 @@ module evc_inter_dispatch (
 
   always_ff @(posedge clk) begin
     if (port_rst_n) begin
-      assert (!(accept_job && queue_full));
+      assert (!(send_job && queue_full));
       assert (!(accept_beat && !head_valid_q));
     end
   end

@@ -29,6 +29,13 @@ module evc_inter_queue #(
   end
 
   // pointers
+  // The count after a pop and without one are formed ahead, so a late pop only selects between them.
+  logic [INDEX_BITS:0] count_kept;
+  logic [INDEX_BITS:0] count_popped;
+
+  assign count_kept   = push ? (count_q + 1'b1) : count_q;
+  assign count_popped = push ? count_q : (count_q - 1'b1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index_q <= '0;
@@ -41,11 +48,7 @@ module evc_inter_queue #(
       if (pop) begin
         read_index_q <= read_index_q + 1'b1;
       end
-      if (push && !pop) begin
-        count_q <= count_q + 1'b1;
-      end else if (pop && !push) begin
-        count_q <= count_q - 1'b1;
-      end
+      count_q <= pop ? count_popped : count_kept;
     end
   end
 

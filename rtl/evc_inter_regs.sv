@@ -142,10 +142,10 @@ module evc_inter_regs (
     end
   end
 
+  // The job number is taken in every cycle and used only with fill_event_q, which keeps fill_valid out of the
+  // enable of these 32 flops.
   always_ff @(posedge clk) begin
-    if (fill_error) begin
-      fill_event_job_q <= fill_error_job;
-    end
+    fill_event_job_q <= fill_error_job;
   end
 
   // sticky errors
@@ -212,7 +212,7 @@ module evc_inter_regs (
     end
   end
 
-  // the AXI side sees the core as up only outside either form of the core reset
+  // core-in-reset flag for the AXI side, from rst_n at the pin and the end of the reset chain
   always_ff @(posedge clk) begin
     core_up_q <= port_rst_n;
   end
