@@ -136,8 +136,9 @@ module evc_inter_dispatch (
   );
 
   // fill head
-  // Both outcomes of a cycle, with and without a beat, are formed from registers alone, and fill_valid only selects
-  // between them. The port's input delay leaves too little of the cycle for the queue and head logic behind it.
+  // The next head is formed from registers alone for fill_valid low and for fill_valid high, and the port's
+  // fill_valid only selects between the two, because its input delay leaves little of the cycle. Both sets carry
+  // keep, so that logic mapping, which sees no input delay, cannot fold fill_valid back into their cones.
   logic        head_valid_q;
   logic [2:0]  head_partition_q;
   logic [6:0]  head_remaining_q;
@@ -148,24 +149,24 @@ module evc_inter_dispatch (
   logic        accept_beat;
   logic        head_done;
   logic        head_valid_next;
-  logic        pop_idle;
   logic        pop_beat;
-  logic        valid_idle;
-  logic        valid_beat;
-  logic [2:0]  partition_idle;
   logic [2:0]  partition_beat;
-  logic [6:0]  remaining_idle;
   logic [6:0]  remaining_beat;
-  logic        last_idle;
   logic        last_beat;
+  (* keep *) logic       pop_idle;
+  (* keep *) logic       valid_idle;
+  (* keep *) logic [2:0] partition_idle;
+  (* keep *) logic [6:0] remaining_idle;
+  (* keep *) logic       last_idle;
+  (* keep *) logic       pop_offered;
+  (* keep *) logic       valid_offered;
+  (* keep *) logic [2:0] partition_offered;
+  (* keep *) logic [6:0] remaining_offered;
+  (* keep *) logic       last_offered;
 
   // no beat: a missing head is loaded from the queue
   assign pop_idle   = !head_valid_q && !queue_empty;
   assign valid_idle = head_valid_q || !queue_empty;
-
-  // a beat: count down, or load the next job after the last beat
-  assign pop_beat   = head_last_q && !queue_empty;
-  assign valid_beat = !head_last_q || !queue_empty;
 
   always_comb begin
     partition_idle = head_partition_q;
@@ -176,6 +177,12 @@ module evc_inter_dispatch (
       remaining_idle = queue_head[9:3];
       last_idle      = (queue_head[9:3] == 7'd0);
     end
+  end
+
+  // a beat: count down, or load the next job after the last beat
+  assign pop_beat = head_last_q && !queue_empty;
+
+  always_comb begin
     partition_beat = head_partition_q;
     remaining_beat = head_remaining_q - 7'd1;
     last_beat      = (head_remaining_q == 7'd1);
@@ -186,10 +193,17 @@ module evc_inter_dispatch (
     end
   end
 
+  // fill_valid high: a beat if fill_ready is high
+  assign pop_offered       = fill_ready_q ? pop_beat : pop_idle;
+  assign valid_offered     = fill_ready_q ? (!head_last_q || !queue_empty) : valid_idle;
+  assign partition_offered = fill_ready_q ? partition_beat : partition_idle;
+  assign remaining_offered = fill_ready_q ? remaining_beat : remaining_idle;
+  assign last_offered      = fill_ready_q ? last_beat : last_idle;
+
   assign accept_beat     = fill_valid && fill_ready_q;
   assign head_done       = accept_beat && head_last_q;
-  assign queue_pop       = accept_beat ? pop_beat : pop_idle;
-  assign head_valid_next = accept_beat ? valid_beat : valid_idle;
+  assign queue_pop       = fill_valid ? pop_offered : pop_idle;
+  assign head_valid_next = fill_valid ? valid_offered : valid_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -199,9 +213,9 @@ module evc_inter_dispatch (
       head_last_q      <= 1'b0;
     end else begin
       head_valid_q     <= head_valid_next;
-      head_partition_q <= accept_beat ? partition_beat : partition_idle;
-      head_remaining_q <= accept_beat ? remaining_beat : remaining_idle;
-      head_last_q      <= accept_beat ? last_beat : last_idle;
+      head_partition_q <= fill_valid ? partition_offered : partition_idle;
+      head_remaining_q <= fill_valid ? remaining_offered : remaining_idle;
+      head_last_q      <= fill_valid ? last_offered : last_idle;
     end
   end
 

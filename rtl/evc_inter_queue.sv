@@ -1,4 +1,7 @@
 // Register FIFO for the dispatch order and the pending fills
+// The pointers carry one bit beyond the index, so empty and full come from comparing them and a pop only enables the
+// read pointer. The fill queue's pop follows fill_valid late in the cycle, and no count sits behind it. DEPTH must be
+// a power of two.
 module evc_inter_queue #(
   parameter int WIDTH = 4,
   parameter int DEPTH = 16
@@ -16,45 +19,39 @@ module evc_inter_queue #(
 
   localparam int INDEX_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]      entry_q [DEPTH];
-  logic [INDEX_BITS-1:0] write_index_q;
-  logic [INDEX_BITS-1:0] read_index_q;
-  logic [INDEX_BITS:0]   count_q;
+  logic [WIDTH-1:0]    entry_q [DEPTH];
+  logic [INDEX_BITS:0] write_pointer_q;
+  logic [INDEX_BITS:0] read_pointer_q;
+  (* keep *) logic [INDEX_BITS:0] read_pointer_next;
 
   // storage
   always_ff @(posedge clk) begin
     if (push) begin
-      entry_q[write_index_q] <= push_data;
+      entry_q[write_pointer_q[INDEX_BITS-1:0]] <= push_data;
     end
   end
 
   // pointers
-  // The count after a pop and without one are formed ahead, so a late pop only selects between them.
-  logic [INDEX_BITS:0] count_kept;
-  logic [INDEX_BITS:0] count_popped;
-
-  assign count_kept   = push ? (count_q + 1'b1) : count_q;
-  assign count_popped = push ? count_q : (count_q - 1'b1);
+  // The incremented read pointer carries keep, so that synthesis does not fold the pop into the adder.
+  assign read_pointer_next = read_pointer_q + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index_q <= '0;
-      read_index_q  <= '0;
-      count_q       <= '0;
+      write_pointer_q <= '0;
+      read_pointer_q  <= '0;
     end else begin
       if (push) begin
-        write_index_q <= write_index_q + 1'b1;
+        write_pointer_q <= write_pointer_q + 1'b1;
       end
       if (pop) begin
-        read_index_q <= read_index_q + 1'b1;
+        read_pointer_q <= read_pointer_next;
       end
-      count_q <= pop ? count_popped : count_kept;
     end
   end
 
-  assign head  = entry_q[read_index_q];
-  assign empty = (count_q == '0);
-  assign full  = (count_q == DEPTH[INDEX_BITS:0]);
+  assign head  = entry_q[read_pointer_q[INDEX_BITS-1:0]];
+  assign empty = (write_pointer_q == read_pointer_q);
+  assign full  = (write_pointer_q == {!read_pointer_q[INDEX_BITS], read_pointer_q[INDEX_BITS-1:0]});
 
   always_ff @(posedge clk) begin
     if (port_rst_n) begin
