@@ -229,3 +229,76 @@ here with its reason and the runs that cover it.
      - partition runs workload, edges and edges_et_off against the model's
        tiles and early terminations, and the engine's synthesis alone, 7,985
        cells (run record *H_COLS Trial Synthesis*)
+
+Revision after the first flat timing
+====================================
+
+The first flat timing of a consistent pair of layouts (run records *First
+Flat Timing* and *Second Flat Timing*) showed that the job bus, driven from
+one register at the south end to all eight partitions, misses setup into rows
+3 and 4 by up to 175.6 ps, and that ``rst_n`` into row 1 is over its outside
+budget. The job bus was therefore staged like the fill spine (J0, J1 and J2),
+dispatch now relies on the two buffer credits alone, and ``rst_n`` reaches
+every flip-flop through a chain of two registers. This revision was given,
+with the statement of work and the whole plan, to a reviewer who had no part
+in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - Both credits of a partition are spent. Job A's last horizontal read
+       releases buffer 0 at edge r, and the dispatcher sends job C against
+       the returned credit. If the partition freed a queue entry only at the
+       end of a job, C would arrive at a full queue while A is still in its
+       vertical pass. Without ``job_ready`` nothing pushes back, so C is
+       lost and the collector waits for its tiles forever.
+     - high
+     - Already handled by the partition, which frees a queue entry at the
+       edge that releases its buffer and holds the fields that later stages
+       need outside the queue. The specification now states the rule, and a
+       job sent against the returned credit reaches row 1 four edges after
+       the entry was freed at the earliest.
+     - partition run ``early_job`` (a job at the earliest cycle after a
+       buffer release while the previous job is still in its vertical
+       pass), and the partition testbench's assertion that no job arrives
+       while ``job_ready`` is low
+   * - DR-19
+     - Both resets end at edge b. ``aresetn`` reaches the AXI slave
+       directly, while the staged ``rst_n`` keeps the configuration
+       registers in reset for two more edges. An AXI write in the first
+       cycle is accepted, written and then cleared, and a read returns
+       reset values.
+     - medium
+     - Fixed. The slave takes a core-in-reset flag from the end of the
+       reset chain and holds its ready signals low while it is set. The
+       specification gives the first accepted access, at the third ``aclk``
+       edge after the release of ``rst_n``.
+     - top run ``reset_access``: an AXI write and read in the first cycle
+       after each reset ends, for ``rst_n`` alone, ``aresetn`` alone and
+       both together
+   * - DR-20
+     - As first written, J1 carried only the valid bits of rows 2 and 3, so
+       a job for row 4 reached J2 without its valid bit and was never
+       taken.
+     - low
+     - Fixed in the wording. Each stage carries the ``job_valid`` bits of
+       every partition at or beyond it: J0 all eight, J1 rows 2 to 4, J2
+       row 4.
+     - top run workload, which sends jobs to every row (``block_cycles``
+       50.5, limit 64)
+
+These points were also checked and hold:
+
+* Each staged hop of the job bus is at most about 265 um with five loads or
+  fewer, which fits the top's 650 ps share in every row and orientation.
+* The fill latency stays at 5 cycles (``scripts/check_fill_latency.sh``).
+* A job sent in the cycle that a credit returns never writes a buffer
+  earlier than four cycles after its release.
+* Scan shift is unaffected.

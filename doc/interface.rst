@@ -178,11 +178,13 @@ through at most one mux level, near its pin.
    * - ``job_valid``
      - in
      - 1
-     - a job is offered
+     - a job for this partition, high for one cycle per job
    * - ``job_ready``
      - out
      - 1
-     - registered, the job is taken when valid and ready are high at an edge
+     - registered, high while the job queue has a free entry. A job is taken
+       when valid and ready are high at an edge. The top leaves it
+       unconnected
    * - ``job_data``
      - in
      - 306
@@ -252,19 +254,23 @@ The ports differ in these points.
 * ``desc_ready`` is low while ``CTRL.enable`` is 0, except for the second
   beat of an affine unit whose first beat was taken, which the enable does
   not hold back.
-* ``fill_ready`` is high only while a job that its partition has taken
-  awaits its beats. The beats of one job follow each other, and the first
-  beat of the next job is taken only when its partition has taken that
-  job.
+* ``fill_ready`` is high only while a job that has been sent awaits its
+  beats. The beats of one job follow each other, and the first beat of the
+  next job is taken only after that job has been sent.
 * The partition's ``fill_valid`` has no ready. The top raises it for one
   cycle per beat, only for beats of this partition and only into a free
   buffer.
-* A partition holds at most one job per window buffer, and the top offers a
-  job only when it holds a credit for that partition. Fill beats for a buffer
-  may arrive before, with or after the job that uses it is taken. The
-  partition pairs jobs and windows by order, buffers 0, 1, 0, 1 for both.
+* The partition's ``job_valid`` has no ready in the top. A partition holds
+  at most one job per window buffer, and the top sends a job only against a
+  credit for that partition, so ``job_ready`` is high whenever ``job_valid``
+  is. The top raises ``job_valid`` for one cycle per job and counts the job
+  as taken when it sends it. Fill beats for a buffer may arrive before, with
+  or after the job that uses it. The partition pairs jobs and windows by
+  order, buffers 0, 1, 0, 1 for both.
 * ``buf_free`` pulses once for each release, and each pulse returns one
-  credit. Two pulses may come in consecutive cycles.
+  credit. Two pulses may come in consecutive cycles. The partition frees the
+  job queue entry of the released buffer at the same edge that sets
+  ``buf_free``.
 * The top changes ``cfg_et_en`` only while every partition's ``stat_busy``
   is low.
 
@@ -285,10 +291,13 @@ unit's credit pool is sized.
      - latency
    * - a unit's descriptor beat taken, with the top idle and a partition
        free
-     - its first job taken on the job bus
+     - its first job sent, the edge at which it leaves J0
      - 22 ``clk`` cycles for a translational bi-predicted 16x16 unit, 35
        from the first beat for an affine bi-predicted 16x16 unit with S = 8
-   * - a job taken by its partition
+   * - a job sent
+     - the job taken by its partition
+     - 0 ``clk`` cycles in row 1, 1 in rows 2 and 3, 2 in row 4
+   * - a job sent
      - the first beat of its window taken at ``fill_*``
      - 2 ``clk`` cycles
    * - a fill beat taken at the top
@@ -732,10 +741,11 @@ Resets at the ports
 No port takes a transfer while the logic behind it is in reset. A transfer
 on the first edge at which ``rst_n`` is sampled low is lost, like every other
 state in flight. The ready and valid registers of the descriptor, fill and
-prediction ports clear on ``rst_n`` itself at that edge, and the rest of the
-core and the partitions, which see ``rst_n`` through one register, clear at
-the next. The minimum lengths of the resets and what each clears are
-in the *Junagadh-MC Specification*, section Resets.
+prediction ports clear on ``rst_n`` itself at that edge. The rest of the core
+and the partitions see ``rst_n`` through a chain of two registers, so they
+clear two edges later and leave reset two edges after the release. The
+minimum lengths of the resets, what each clears and the reset chain are in
+the *Junagadh-MC Specification*, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -759,7 +769,7 @@ in the *Junagadh-MC Specification*, section Resets.
      - low, and the response of a transfer in progress is lost
    * - partition ``job_ready``, ``tile_valid``, ``buf_free``, ``stat_busy``,
        ``stat_et``
-     - low
+     - low, from the second edge at which ``rst_n`` is low
      - unaffected
 
 A partition's ``rst_n`` goes straight to its control registers, so its
@@ -767,10 +777,31 @@ A partition's ``rst_n`` goes straight to its control registers, so its
 
 After ``rst_n`` is released the ready signals rise once the core and every
 partition can take a transfer, and a transfer offered in the first cycle
-after release is taken when its ready rises and completes normally. After
-``rst_n`` the configuration has its reset values, so the unit takes
-descriptors at once with ``CTRL.enable`` set and the picture size 7680 x
-4320.
+after release is taken when its ready rises and completes normally. Counting
+the first edge at which ``rst_n`` is sampled high as edge 0, every flip-flop
+of the unit runs from edge 2, and the first transfers can be taken at these
+edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - first edge of a transfer after ``rst_n``
+   * - ``desc_*``, ``fill_*``
+     - ``clk`` edge 3, when ``desc_ready`` or ``fill_ready`` has risen at
+       edge 2
+   * - AXI4-Lite address and write data channels
+     - the third ``aclk`` edge after edge 0, which is ``clk`` edge 5 when
+       ``rst_n`` rises between two ``aclk`` edges and edge 6 when it rises on
+       an ``aclk`` edge, also when ``aresetn`` rises with it
+   * - AXI4-Lite after ``aresetn`` alone
+     - the second ``aclk`` edge at which ``aresetn`` is sampled high
+
+Until then the AXI ready signals stay low, so an access offered during the
+reset or just after it waits rather than being refused. ``fill_ready`` rises only once a job has been sent,
+which takes at least 22 cycles after a descriptor. After ``rst_n`` the
+configuration has its reset values, so the unit takes descriptors at once
+with ``CTRL.enable`` set and the picture size 7680 x 4320.
 
 When ``aresetn`` is asserted during a write, the write is performed if the
 slave had already handed it to the ``clk`` domain, and is dropped otherwise.

@@ -628,11 +628,11 @@ Top ``evc_inter``
        clips the vectors, and expands affine units into subblock vectors
    * - dispatcher
      - cuts units into jobs, computes each job's window boxes, beat count
-       and job bus fields, assigns each job to a partition with a free
-       buffer, keeps two credits per partition and steers the fill beats
-   * - fill spine
-     - carries each accepted beat north through at most three register
-       stages, without backpressure
+       and job bus fields, sends each job to a partition against one of
+       its two buffer credits, and steers the fill beats
+   * - job bus and fill spine
+     - carry each job and each accepted beat north through at most three
+       register stages, without backpressure
    * - output collector
      - takes tiles from one partition at a time in dispatch order, through
        one register stage per row, and drives the north port
@@ -643,16 +643,17 @@ Top ``evc_inter``
 Dispatch and collection
 -----------------------
 
-The dispatcher offers each job to one partition that holds a buffer credit.
+The dispatcher sends each job to one partition that holds a buffer credit.
 It prefers a partition with both buffers free, and among those that qualify
-it takes the next after its previous choice in round-robin order. The job
-stays on the job bus until the partition takes it, and only then is it
-entered in two queues: the order queue of 32 entries, which the collector
-follows, and the fill queue of 8 entries, which steers the fill beats. A
-job's fill therefore starts only after its partition has taken the job.
-Dispatch waits while either queue is full. The order queue fills only under
-long back-pressure on the prediction port, and eight windows waiting in the
-fill queue are already over 130 beats of work.
+it takes the next after its previous choice in round-robin order. The choice
+spends the credit, and the job then sits for one cycle in the dispatcher's
+job register J0 with its partition's ``job_valid`` bit set. In that cycle it
+counts as taken. It is entered in two queues: the order queue of 32 entries,
+which the collector follows, and the fill queue of 8 entries, which steers
+the fill beats. At most one job is sent every two cycles. Dispatch waits
+while either queue is full. The order queue fills only under long
+back-pressure on the prediction port, and eight windows waiting in the fill
+queue are already over 130 beats of work.
 
 The collector takes one job at a time, from the partition at the head of the
 order queue, and the job ends when its last tile leaves the row-4 stage.
@@ -662,15 +663,73 @@ back-pressure on ``pred_ready`` never loses a tile. The latencies through the
 top are given in the *Junagadh-MC Interface Specification*, section
 Latencies.
 
+Job bus
+-------
+
+Like the fill, the job word travels north through registers on the spine,
+one hop of at most about 265 um with five loads or fewer per cycle. Row 1
+takes it from J0, rows 2 and 3 from stage J1 between rows 2 and 3, and row 4
+from stage J2 between rows 3 and 4. Each stage holds ``job_data`` and the
+``job_valid`` bits of every partition at or beyond it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - place
+     - ``job_valid`` bits held
+     - feeds
+     - a job sent at edge s reaches its partition at
+   * - J0
+     - dispatcher, south end
+     - all eight
+     - row 1 (``u_part_0``, ``u_part_1``) and J1
+     - s
+   * - J1 (``u_job_j1``)
+     - between rows 2 and 3
+     - rows 2 to 4 (``u_part_2`` to ``u_part_7``)
+     - rows 2 and 3 and J2
+     - s+1
+   * - J2 (``u_job_j2``)
+     - between rows 3 and 4
+     - row 4 (``u_part_6``, ``u_part_7``)
+     - row 4
+     - s+2
+
+Here s is the edge at which the job leaves J0. A valid bit is high for one
+cycle per job, and the partition takes the job at the edge that samples it.
+
+The job bus has no back-pressure, and none is needed, because a job is only
+sent against a credit. A partition's job queue holds one job per window
+buffer and frees an entry in the cycle that releases the buffer, which is
+the edge after which ``buf_free`` is high. The fields that the vertical
+pass, the averaging and the tile writes need later are held outside the
+queue. The top registers ``buf_free`` and adds the credit one edge later, so
+a job sent against that credit reaches row 1 at least four edges after the
+entry was freed, and later rows later still. ``job_ready`` stays on the
+partition's port as its queue's not-full flag, and the top leaves it
+unconnected. It is high whenever a job arrives, which the partition
+testbench asserts. A job reaches row 4 two cycles later than row 1, far
+inside the 52.5 cycles between jobs. The partition takes a job and its
+window in either order, although with these latencies the job always arrives
+first.
+
 Fill spine
 ----------
 
-``fill_ready`` is high only while a job that its partition has taken awaits
-its beats, and that job's buffer is already free, so a beat accepted at the
-port always has a place. The dispatcher counts the job's beats and checks
+``fill_ready`` is high only while a job that has been sent awaits its beats,
+and that job's buffer is already free, so a beat accepted at the port always
+has a place. The dispatcher counts the job's beats and checks
 ``fill_last`` against its own count. A mismatch sets ``STATUS.fill_err`` with
 the job's number in ``ERR_JOB``, and the count wins, so the writer never
 leaves its own buffer.
+
+``fill_valid`` arrives 450 ps into the cycle, so little is left for logic
+behind it. The dispatcher therefore forms the fill head's next state, the
+fill queue's pop and ``fill_ready`` twice from registers alone, once for
+``fill_valid`` low and once for it high, and the port only selects between
+the two. The fill queue compares its pointers for empty and full and keeps
+no count, so a pop only enables its read pointer.
 
 The port register S0 at the south end feeds row 1. Stage S1, between rows 2
 and 3 and south of the keep-out, feeds rows 2 and 3, and stage S2, between
@@ -799,39 +858,140 @@ flip-flops have no asynchronous reset, so no register of the design has one.
      - the AXI slave and its handshake with the ``clk`` domain
      - the core, its configuration and its traffic
 
+Reset chain
+-----------
+
+``rst_n`` reaches every flip-flop of the unit through two registers in
+series. The first, ``reset_south_q``, sits beside the pin at the south end of
+the spine. It feeds one register beside the partition pins of each row, which
+drives the ``rst_n`` pins of both partitions of that row, and ``reset_top_q``,
+which drives the top's own logic. No net has to cross the whole spine to
+eight partitions and the top's logic in one cycle, and every flip-flop of the
+unit enters and leaves reset on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - place
+     - drives
+   * - ``reset_south_q``
+     - south end, beside the ``rst_n`` pin
+     - the five registers below, and the port handshakes
+   * - ``reset_row1_q``
+     - beside the pins of row 1
+     - ``u_part_0`` and ``u_part_1``
+   * - ``reset_row2_q``
+     - beside the pins of row 2
+     - ``u_part_2`` and ``u_part_3``
+   * - ``reset_row3_q``
+     - beside the pins of row 3
+     - ``u_part_4`` and ``u_part_5``
+   * - ``reset_row4_q``
+     - beside the pins of row 4
+     - ``u_part_6`` and ``u_part_7``
+   * - ``reset_top_q``
+     - spine
+     - every ``clk``-domain register of the top, the job bus and fill
+       stages included, and the port handshakes
+
+With edge e the first rising edge of ``clk`` at which ``rst_n`` is sampled
+low, and L the reset's length in cycles, every flip-flop of the unit takes
+its reset value at edges e+2 to e+L+1. The chain delays the reset by two
+cycles but does not shorten it, whatever the chain registers held before, so
+every flip-flop sees exactly the length at the pin. The registers of the port
+handshakes (``desc_ready``, ``fill_ready`` and ``pred_valid``) also clear on
+``rst_n`` itself at edge e, so no port takes a transfer after edge e while
+the core still runs for two edges. A transfer at edge e itself is lost with
+the rest of the state in flight.
+
+The release counts in the same way. With edge 0 the first edge at which
+``rst_n`` is sampled high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens
+   * - 0
+     - ``reset_south_q`` rises
+   * - 1
+     - ``reset_top_q`` and the four row registers rise, the last edge at
+       which any flip-flop of the unit is held in reset
+   * - 2
+     - every flip-flop of the unit runs, the core-in-reset flag of the AXI
+       slave clears, and ``desc_ready`` and ``fill_ready`` can rise
+   * - 3
+     - first edge at which a descriptor or fill beat can be taken
+   * - third ``aclk`` edge after edge 0
+     - first edge at which the AXI slave takes an access, which is ``clk``
+       edge 5 when ``rst_n`` rises between two ``aclk`` edges and ``clk``
+       edge 6 when it rises on an ``aclk`` edge
+
+``rst_n`` alone
+---------------
+
 ``rst_n`` alone clears the whole core, and the configuration returns to its
 reset values. Jobs, windows and tiles in flight are lost, and the window
-banks keep stale data that no valid state refers to. The descriptor, fill and
-prediction ports do not transfer while it is low. The AXI slave stays out of
-reset but holds off new transfers until ``rst_n`` is released, and a transfer
-in progress whose core side is reset completes with SLVERR. Four ``clk``
-cycles contain two ``aclk`` edges, so the slave sees the core not ready on at
-least two of its own edges, which is what it needs to end a transfer in
-progress cleanly. The fetch unit is reset with ``rst_n`` and restarts its
-stream at a job boundary.
+banks keep stale data that no valid state refers to. The descriptor, fill
+and prediction ports do not transfer while it is low or while the chain
+holds the core in reset. The fetch unit is reset with ``rst_n`` and restarts
+its stream at a job boundary.
 
-At the top ``rst_n`` passes one register before it reaches the top's logic
-and the partitions, so they leave reset one cycle after the pin. The
-registers of the port handshakes (``desc_ready``, ``fill_ready`` and
-``pred_valid``) also clear on ``rst_n`` itself, so they are low from the
-first edge at which ``rst_n`` is low. Inside a partition ``rst_n`` goes
-straight to the control registers, so ``job_ready`` can be high in the first
-cycle after the partition's reset ends. An AXI access that the slave accepts
-at the first ``aclk`` edge at which ``rst_n`` is low, or that it holds when
-``rst_n`` falls, ends with SLVERR and is not performed.
+Minimum length
+--------------
+
+A reset of 4 ``clk`` cycles at the pin holds every flip-flop in reset for 4
+edges, two cycles later, so the two stages of the chain add nothing to the
+minimum length, although they add two cycles to the time for which the unit
+is unavailable. Inside a partition ``rst_n`` goes straight to the control
+registers, so one edge clears them. The length is set by the AXI slave. Four
+``clk`` cycles contain two ``aclk`` edges, so the slave sees the core in
+reset on at least two of its own edges, which is what it needs to end a
+transfer in progress cleanly. The slave's core-in-reset flag is in fact set
+for longer, from edge e to edge 2 after the release, L + 3 cycles.
+
+AXI slave during a core reset
+-----------------------------
+
+The AXI slave stays out of reset and takes a core-in-reset flag from the end
+of the chain. The flag is set from the first edge at which ``rst_n`` is
+sampled low, and it clears at edge 2 after the release, when the register
+file has left reset. While the flag is set the slave holds ``axi_awready``,
+``axi_wready`` and ``axi_arready`` low, so an access offered then waits, and
+none reaches a ``clk``-domain register. An access that the slave accepts at
+the first ``aclk`` edge at which ``rst_n`` is low, or that it holds when
+``rst_n`` falls, ends with SLVERR and is not performed. A read then returns
+0. Without the flag from the chain, an access taken in the first cycle after
+the release would reach the register file while it is still held in reset,
+be written and then cleared, or read reset values.
+
+The slave raises its ready signals at the first ``aclk`` edge after edge 2,
+so an access offered in the first cycle after the release is taken at the
+third ``aclk`` edge after edge 0 and completes normally, with the latency
+given in the *Junagadh-MC Interface Specification*, section Latencies.
+
+``aresetn`` alone
+-----------------
 
 ``aresetn`` alone clears the AXI slave and its handshake with the register
 file, and nothing else. Jobs keep running with the configuration they had.
 Two ``aclk`` cycles let the slave's registers clear at the first edge and
 the ``clk``-side half of the handshake, which samples the slave on
-``aclk``-aligned edges, see an idle slave at the second.
+``aclk``-aligned edges, see an idle slave at the second. The slave raises its
+ready signals at the first ``aclk`` edge at which ``aresetn`` is sampled
+high, while the core is out of reset, and takes an access at the next.
+
+Both resets
+-----------
 
 Both together clear everything, and the two may be released in either order.
-In the top, every clock gate whose registers take a reset is enabled while
-``rst_n`` is low. The partition's gated registers hold data only and take no
-reset. What each port does during and after each
-reset is given in the *Junagadh-MC Interface Specification*, section Resets
-at the ports.
+When they are released on the same edge, the release of ``rst_n`` sets the
+first accepted access, at ``clk`` edge 6. In the top, every clock gate whose
+registers take a reset is enabled while ``rst_n`` is low. The partition's
+gated registers hold data only and take no reset. What each port does during
+and after each reset is given in the *Junagadh-MC Interface Specification*,
+section Resets at the ports.
 
 Clocking
 ========
@@ -982,12 +1142,13 @@ partitions centred in the planned outline it spans x = 205 to 230 um and y =
 318.5 to 343.5 um, with the spine from x = 175 to 235 um. The 30 um of spine
 west of it hold 833 M3, 625 M5 and 468 M7 vertical tracks. The through
 traffic at that latitude is the fill beat from S1 to S2 (514 wires), the job
-bus (306 bits and its handshake) and the tile path from the lower rows (163
-wires), about 1,000 wires. That would fill over half the vertical tracks, so
-the top also crosses the partitions on M7, above their M6, which is how the
-buses pass the keep-out. The top routes signals on M1 to M7, and M8 and M9
-carry its power mesh, which lands on the partitions' M6 straps. Channels
-between partitions hold no cells and are at most 10 um wide.
+word from J1 to J2 (306 bits and two valid bits) and the tile path from the
+lower rows (163 wires), about 1,000 wires. That would fill over half the
+vertical tracks, so the top also crosses the partitions on M7, above their
+M6, which is how the buses pass the keep-out. The top routes signals on M1
+to M7, and M8 and M9 carry its power mesh, which lands on the partitions' M6
+straps. Channels between partitions hold no cells and are at most 10 um
+wide.
 
 Budgets
 =======
@@ -1085,6 +1246,11 @@ and the register responses. The runs are named in the design files
    * - reset
      - ``rst_n`` in mid-window, in mid-job and while a tile is held, each
        followed by a job taken in the first cycle after the release
+   * - early_job
+     - a job sent at the earliest cycle after a ``buf_free`` pulse, while
+       the job that released the buffer is still in its vertical pass, with
+       the assertion that ``job_valid`` never arrives while ``job_ready`` is
+       low
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -1122,6 +1288,11 @@ and the register responses. The runs are named in the design files
      - reset values, unmapped and read-only addresses, byte strobes, address
        and data apart, and a read and a write of one register at one
        ``aclk`` edge, then a stream
+   * - reset_access
+     - an AXI write and a read offered in the first cycle after each reset
+       ends, for ``rst_n`` alone, ``aresetn`` alone and both together, each
+       taken at the edge given under `AXI slave during a core reset`_ and
+       completed normally
 
 .. list-table:: Results
    :header-rows: 1
