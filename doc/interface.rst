@@ -769,7 +769,8 @@ the *Junagadh-MC Specification*, section Resets.
      - low, and the response of a transfer in progress is lost
    * - partition ``job_ready``, ``tile_valid``, ``buf_free``, ``stat_busy``,
        ``stat_et``
-     - low, from the second edge at which ``rst_n`` is low
+     - low, from two edges after the first edge at which ``rst_n`` is
+       low
      - unaffected
 
 A partition's ``rst_n`` goes straight to its control registers, so its
