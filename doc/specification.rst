@@ -698,6 +698,10 @@ from stage J2 between rows 3 and 4. Each stage holds ``job_data`` and the
 
 Here s is the edge at which the job leaves J0. A valid bit is high for one
 cycle per job, and the partition takes the job at the edge that samples it.
+Outside reset, J1 and J2 load their job word only at an edge at which they
+take a job, so the ``job_data`` pins of rows 2 to 4 change only then and
+hold their last job between jobs. Row 1 sees J0, which changes only while
+the dispatcher forms the next job.
 
 The job bus has no back-pressure, and none is needed, because a job is only
 sent against a credit. A partition's job queue holds one job per window
@@ -1306,11 +1310,15 @@ and the register responses. The runs are named in the design files
        ``units8_cycles`` 17.0 (no target)
    * - coverage (``signoff run --only coverage``)
      - 99.9% of lines, 99.6% of branches
-     - 99.9% of lines, 99.8% of branches
+     - 100% of lines, 99.9% of branches (791 of 792)
    * - mutants (``signoff run --only mutants``), caught of those over all
        modules and of those in control logic
      - 28 of 30, 20 of 20
-     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The top's figures come from runs on the RTL with the job bus stages, the
+credit-only dispatch and the reset chain. The partition's RTL did not change
+with that revision, and its benches were run again with the same results.
 
 The partition's ``long_window`` run sends a 130-beat window without
 ``fill_last`` while another job's tiles wait in the slot it would reach, and
@@ -1325,6 +1333,12 @@ Surviving mutants that remain, and why:
   stitched netlist, so the project's scan shift check covers the gate.
 * The fill writer's stop at beat 112 in a partition of the top, which no
   input of the top can reach. The partition's ``long_window`` run covers it.
+* The clock-gate enable of J1 held on (bit 3 of ``valid_in`` stuck at 1 in
+  ``evc_inter_job_stage``). J1 then loads its job word in every cycle, which
+  costs power only, because every partition takes ``job_data`` with its own
+  ``job_valid``. A check that the ``job_data`` pins of rows 2 to 4 hold
+  between jobs, as stated under `Job bus`_, would catch it. The top
+  testbench has no such check yet.
 * ``drop_read`` in ``evc_inter_axi`` stuck at its inactive value. It changes
   only when the SLVERR of a read cut by ``rst_n`` comes, and the interface
   specification gives no latency for that response.
