@@ -64,7 +64,9 @@ because the top's database alone takes several GB.
      - OpenSTA, with the SDC and SPEF
    * - ``verilog/evc_inter_pg.v``, ``verilog/evc_part_pg.v``
      - netlists with supply pins, with the well taps that tie the wells
-     - not read back
+     - OpenROAD, linked with the LEF and Liberty views: every supply pin on
+       the rail of its name, except the SRAMs', which the link drops
+       because the SRAM's Liberty view has no supply pins
    * - ``spef/evc_inter.spef``, ``spef/evc_part.spef``
      - parasitics of the final extraction
      - OpenSTA: every net with a load annotated

@@ -21,6 +21,7 @@ HO_VIEWS := $(HO)/gds/evc_part.gds $(HO)/gds/evc_inter.gds $(HO)/lef/evc_part.le
   $(HO)/scan/evc_part_chains.txt $(HO)/scan/evc_inter_chains.txt
 HO_CHECKS := $(HO)/checks/views_evc_part.pass $(HO)/checks/views_evc_inter.pass \
   $(HO)/checks/gds_evc_part.pass $(HO)/checks/gds_evc_inter.pass \
+  $(HO)/checks/netlist_evc_part.pass $(HO)/checks/netlist_evc_inter.pass \
   $(foreach level,evc_part evc_inter,$(foreach mode,func shift,$(HO)/checks/timing_$(level)_$(mode).pass))
 
 # $(call handoff_openroad,NAME,SCRIPT,ENVIRONMENT): one session, log under the hand-off folder
@@ -129,6 +130,15 @@ $(HO)/checks/gds_evc_inter.pass: $(HO)/gds/evc_inter.gds $(HO)/lef/evc_inter.lef
 	$(call handoff_readback,gds_evc_inter,klayout -zz -r flow/handoff_read_gds.py -rd design=evc_inter \
 	  -rd gds=$(HO)/gds/evc_inter.gds -rd lef=$(HO)/lef/evc_inter.lef -rd black_boxes=fakeram_256x64 \
 	  -rd blocks=evc_part:8)
+
+$(HO)/checks/netlist_evc_part.pass: $(HO)/verilog/evc_part_pg.v flow/handoff_read_netlist.tcl
+	$(call handoff_readback,netlist_evc_part,env LEVEL=evc_part HANDOFF_OUT=$(HO) NETLIST=$(HO)/verilog/evc_part_pg.v \
+	  openroad -no_init -exit flow/handoff_read_netlist.tcl)
+
+$(HO)/checks/netlist_evc_inter.pass: $(HO)/verilog/evc_inter_pg.v $(HO)/lef/evc_part.lef $(HO)/lib/evc_part_ss.lib \
+    flow/handoff_read_netlist.tcl
+	$(call handoff_readback,netlist_evc_inter,env LEVEL=evc_inter HANDOFF_OUT=$(HO) NETLIST=$(HO)/verilog/evc_inter_pg.v \
+	  openroad -no_init -exit flow/handoff_read_netlist.tcl)
 
 $(HO)/checks/timing_evc_part_%.pass: $(HO)/sdc/evc_part_%.sdc $(HO)/spef/evc_part.spef $(HO)/verilog/evc_part.v \
     flow/handoff_read_timing.tcl
