@@ -15,3 +15,4 @@ prediction partitions along a central spine.
    integration
    design_review
    own_checks
+   constraints
