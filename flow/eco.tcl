@@ -47,9 +47,10 @@ if {$step eq "extract"} {
   set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
   global_route -start_incremental
 
-  # Nets that the repairs change are estimated on their global routes, and
-  # the rest keep their extracted values
-  estimate_parasitics -global_routing
+  # Nets that the repairs change are estimated on placement, and the rest
+  # keep their extracted values. Estimates on global routes stopped the
+  # fourth layout's repair on a net whose guides missed a pin (RSZ-0074).
+  estimate_parasitics -placement
   foreach corner $corners { read_spef -corner $corner $out_dir/eco_before.spef }
 
   # Slew and capacitance first: the long nets from the fill and job input
