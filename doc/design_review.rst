@@ -267,8 +267,10 @@ in it.
        the entry was freed at the earliest.
      - partition run ``early_job`` (a job at the earliest cycle after a
        buffer release while the previous job is still in its vertical
-       pass), and the partition testbench's assertion that no job arrives
-       while ``job_ready`` is low
+       pass), and the assertion that no job arrives while ``job_ready`` is
+       low, in the partition testbench and at each of the eight partitions
+       in the top's fill-latency testbench (sign-off's design check keeps
+       the top's own testbench at the ports)
    * - DR-19
      - Both resets end at edge b. ``aresetn`` reaches the AXI slave
        directly, while the staged ``rst_n`` keeps the configuration
@@ -292,7 +294,9 @@ in it.
        every partition at or beyond it: J0 all eight, J1 rows 2 to 4, J2
        row 4.
      - top run workload, which sends jobs to every row (``block_cycles``
-       50.5, limit 64)
+       50.5, limit 64), and the fill-latency testbench, which counts the
+       jobs that each partition takes and finishes (8 and 8 each) and fails
+       when one has none
 
 These points were also checked and hold:
 
