@@ -1309,7 +1309,7 @@ and the register responses. The runs are named in the design files
      - every run passes, ``block_cycles`` 50.5 (limit 64),
        ``units8_cycles`` 17.0 (no target)
    * - coverage (``signoff run --only coverage``)
-     - 99.9% of lines, 99.6% of branches
+     - 99.9% of lines, 99.8% of branches
      - 100% of lines, 99.9% of branches (791 of 792)
    * - mutants (``signoff run --only mutants``), caught of those over all
        modules and of those in control logic
@@ -1337,8 +1337,9 @@ Surviving mutants that remain, and why:
   ``evc_inter_job_stage``). J1 then loads its job word in every cycle, which
   costs power only, because every partition takes ``job_data`` with its own
   ``job_valid``. A check that the ``job_data`` pins of rows 2 to 4 hold
-  between jobs, as stated under `Job bus`_, would catch it. The top
-  testbench has no such check yet.
+  between jobs, as stated under `Job bus`_, catches it. That check is in
+  the fill-latency testbench, which looks inside the unit; the mutant
+  count runs the top testbench, which sees only the unit's ports.
 * ``drop_read`` in ``evc_inter_axi`` stuck at its inactive value. It changes
   only when the SLVERR of a read cut by ``rst_n`` comes, and the interface
   specification gives no latency for that response.
