@@ -89,9 +89,9 @@ if {$step eq "extract"} {
   check_placement -verbose
 
   # Rerouting the whole block from fresh guides moved setup by 25 ps and
-  # undid the repair, so untouched nets keep their wires (eco_keep_wires).
-  # Where a new cell takes a kept pin's access (DRT-1231), the route step
-  # stops and the unblock step frees that instance's nets for a retry.
+  # undid the repair. Keeping untouched nets' wires (eco_keep_wires) stops
+  # the router where a kept pin has lost its access (DRT-1231); the route
+  # step then frees that instance's nets in the unblock step for a retry.
   if {$eco_keep_wires} {
     set changed {}
     set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -144,10 +144,11 @@ if {$step eq "extract"} {
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    # The incremental route can leave overflow where repair added cells at
-    # the pin edge (GRT-0116), so the block is routed globally afresh (20 s)
-    global_route -end_incremental -allow_congestion
-    global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion_eco.rpt -verbose
+    # Every wire goes, but the guides stay, so the detailed router follows
+    # the routes that the repair was judged on. Fresh guides moved setup by
+    # 25 ps in the third layout. Overflow that the new cells leave at the
+    # pin edge (GRT-0116) is left to the detailed router.
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_eco.rpt
   }
   global_connect
 

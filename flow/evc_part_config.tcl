@@ -108,4 +108,7 @@ set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 8
 set finish_stage eco
-set eco_keep_wires 1
+# The kept-wires route of the fourth layout stopped on pins without
+# access (DRT-1231) 37 minutes in, on flops beside no new cell, so the
+# block is routed again on its kept guides
+set eco_keep_wires 0
