@@ -169,6 +169,26 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - n/a
      - n/a
      - *Second Flat Timing*
+   * - fourth layout, sign-off run (``make``, ``--record``)
+     - ``evc_part``
+     - GDS
+     - +31.9 (sign-off)
+     - 0 (sign-off)
+     - +7.8 (sign-off)
+     - 0
+     - pass
+     - 8,131.1 (sign-off)
+     - *Partition Fourth Layout*
+   * - staged RTL, clock tree
+     - ``evc_inter``
+     - clock tree, stopped (DPL-0036)
+     - not reached
+     - not reached
+     - -102 before repair
+     - not run
+     - not run
+     - not reached
+     - README, open items
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%
