@@ -29,6 +29,13 @@ first layout's misses:
 .. image:: img/evc_inter_second.png
    :width: 500
 
+The same layout drawn from its final database by ``make pictures``: the
+partitions' outlines with their pin edges, the spine's cells, the fences
+and the keep-out.
+
+.. image:: img/evc_inter_second_layout.png
+   :width: 500
+
 Stage times
 -----------
 
