@@ -27,11 +27,16 @@ set fp_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # array, whose element 0 is constant: row r holds bits 160 * (4 - r) up.
 # The fences at the spine's ends keep room at the edge for port buffers and
 # the placer's repair buffers: with 5 um at the south end, legalization left
-# 120 cells unplaced there (DPL-0036), with 8 um none.
+# 120 cells unplaced there (DPL-0036), with 8 um none. J1 sits between the
+# collector's row 3 stage and the keep-out, midway between the job pins of
+# rows 2 and 3: with S1 in the one fence between rows 2 and 3, their four
+# buses overflowed every vertical layer there (M5 at 142%). J2 shares the
+# fence of S2. J0 is the expander's job register and is placed freely.
 set fp_stage_regions {
   spine_s0 {match {{spine_s0}} south {8 25}}
   spine_s1 {match {{spine_s1}} between {2 3}}
-  spine_s2 {match {{spine_s2}} between {3 4}}
+  job_j1 {match {{job_j1}} within {3 28.5 52.0}}
+  spine_s2 {match {{spine_s2} {job_j2}} between {3 4}}
   collect_row1 {match {{^u_collect_row1\.} {^row_data\\?\[(\d+)\\?\]}} bits {480 639} beside 1}
   collect_row2 {match {{^u_collect_row2\.} {^row_data\\?\[(\d+)\\?\]}} bits {320 479} beside 2}
   collect_row3 {match {{^u_collect_row3\.} {^row_data\\?\[(\d+)\\?\]}} bits {160 319} beside 3}
@@ -40,6 +45,13 @@ set fp_stage_regions {
 }
 set fp_stage_reach 12.0
 set fp_row_stage_height 12.0
+# Each row's reset register, by row, beside the row's reset pins
+set fp_reset_registers {
+  1 {^reset_row1_q}
+  2 {^reset_row2_q}
+  3 {^reset_row3_q}
+  4 {^reset_row4_q}
+}
 set fp_pins_south {
   desc_valid desc_ready desc_data[0:127]
   axi_*

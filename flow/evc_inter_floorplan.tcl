@@ -99,15 +99,23 @@ foreach row [$block getRows] {
 puts "scan flops: [scan_swap]"
 
 # Pipeline stages in fences in the spine, found by instance name: the fill
-# stages S1 and S2 in the channel between their rows, reaching a little into
-# the spine beside them, the collector's row stages beside the tile pins of
-# their row, S0 and the collector at the spine's ends
+# and job stages in the channel between their rows, reaching a little into
+# the spine beside them, or at a height within a row, the collector's row
+# stages beside the tile pins of their row, S0 and the collector at the
+# spine's ends. A fence that would meet the keep-out keeps to the spine
+# west of it.
 foreach {name place} $fp_stage_regions {
   set top [expr {$height - $margin}]
+  set x1 $spine_west
+  set x2 $spine_east
   if {[dict exists $place between]} {
     lassign [dict get $place between] south north
     set y1 [expr {[row_bottom $south] + $part_height - $fp_stage_reach}]
     set y2 [expr {[row_bottom $north] + $fp_stage_reach}]
+  } elseif {[dict exists $place within]} {
+    lassign [dict get $place within] row low high
+    set y1 [expr {[row_bottom $row] + $low}]
+    set y2 [expr {[row_bottom $row] + $high}]
   } elseif {[dict exists $place beside]} {
     set middle [expr {[row_bottom [dict get $place beside]] + $part_height / 6}]
     set y1 [expr {$middle - $fp_row_stage_height / 2}]
@@ -121,8 +129,9 @@ foreach {name place} $fp_stage_regions {
     set y1 [expr {$top - $far}]
     set y2 [expr {$top - $near}]
   }
+  if {$y2 > $keepout_y1 && $y1 < $keepout_y2} { set x2 $keepout_x1 }
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value [list $spine_west $y1 $spine_east $y2] {expr {round($value * $dbu)}}]
+  odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
   $region setRegionType EXCLUSIVE
   set group [odb::dbGroup_create $region $name]
   set members 0
@@ -145,6 +154,46 @@ place_edge_pins [port_names $fp_pins_north] top $pin_west $pin_east $fp_pin_laye
 # Taps at the kit's distance; rows are cut around the partitions
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $fp_block_halo -halo_width_y $fp_block_halo
+
+# Each row's reset register beside the row's reset pins, in the middle of
+# the spine or of its part west of the keep-out. They are placed and fixed
+# here, because a fence around a single cell stops the global placer
+# (GPL-0304).
+set reset_pin [[$part findMTerm rst_n] getBBox]
+set reset_pin_y [expr {([$reset_pin yMin] + [$reset_pin yMax]) / 2}]
+foreach {row pattern} $fp_reset_registers {
+  set inst {}
+  foreach candidate [$block getInsts] {
+    if {[regexp $pattern [$candidate getName]]} { lappend inst $candidate }
+  }
+  if {[llength $inst] != 1} { error "[llength $inst] instances match $pattern" }
+  set inst [lindex $inst 0]
+  set y [expr {round([row_bottom $row] * $dbu) + $reset_pin_y}]
+  set x_east [expr {$y > $ky1 && $y < $ky2 ? $keepout_x1 : $spine_east}]
+  set x [expr {round(($spine_west + $x_east) / 2 * $dbu)}]
+  set site_row {}
+  foreach candidate [$block getRows] {
+    set row_box [$candidate getBBox]
+    if {$x >= [$row_box xMin] && $x < [$row_box xMax] && $y >= [$row_box yMin] && $y < [$row_box yMax]} {
+      set site_row $candidate
+    }
+  }
+  if {$site_row eq ""} { error "no row at the reset pins of row $row" }
+  set row_box [$site_row getBBox]
+  set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_dbu) * $site_dbu}]
+  set width [[$inst getMaster] getWidth]
+  # Step east past any tap in the way
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$row_box yMin] || [$other_box xMax] <= $x || [$other_box xMin] >= $x + $width} continue
+    set x [expr {[$other_box xMax] + $site_dbu}]
+  }
+  $inst setOrient [$site_row getOrient]
+  $inst setLocation $x [$row_box yMin]
+  $inst setPlacementStatus FIRM
+  puts [format "%s at %.3f %.3f um" [$inst getName] [expr {$x / $dbu}] [expr {[$row_box yMin] / $dbu}]]
+}
 
 report_design_area
 write_db $out_dir/floorplan.odb
