@@ -80,6 +80,7 @@ estimate_parasitics -placement
 # arrival plus the view's latency
 proc partition_latency {corner} {
   global partition_pins
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach iterm $partition_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
