@@ -15,6 +15,12 @@ set_case_analysis 0 [get_ports scan_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Partition inputs. The partitions' constraints assume at most 100 ps of
+# transition at every input but the clock at SS. OpenSTA takes
+# set_max_transition only on clocks, ports and the design, so the limit is
+# the max_transition of those input pins in the partition's timing views,
+# where the flow's repair and sign-off's electrical check both read it.
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
