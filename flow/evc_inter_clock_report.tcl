@@ -55,6 +55,14 @@ proc clock_report {path} {
   }
   puts $file [format "%d paths between clk and aclk" [llength $pairs]]
 
+  # Registers near the north edge, the collector's among them
+  set block [ord::get_db_block]
+  set north_y [expr {[[$block getDieArea] yMax] - round($::cts_north_reach * [$block getDbUnitsPerMicron])}]
+  set north_pins {}
+  dict for {pin times} [lindex [::clock_arrival::measure clk] 1] {
+    if {[lindex [[sta::sta_to_db_inst [$pin instance]] getLocation] 1] > $north_y} { lappend north_pins $times }
+  }
+
   foreach corner $corners {
     puts $file "\ncorner $corner"
     foreach clock {clk aclk} {
@@ -63,6 +71,14 @@ proc clock_report {path} {
       dict for {pin times} $pins { lappend values [sta::time_sta_ui [dict get $times $corner]] }
       puts $file [format "  %-34s %8.1f ps mean, %.1f to %.1f ps, %d registers" "$clock registers" \
         [sta::time_sta_ui [dict get $means $corner]] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [llength $values]]
+      if {$clock eq "clk"} { set clk_mean [sta::time_sta_ui [dict get $means $corner]] }
+    }
+    set values [lmap times $north_pins {sta::time_sta_ui [dict get $times $corner]}]
+    if {[llength $values]} {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set latest [tcl::mathfunc::max {*}$values]
+      puts $file [format "  %-34s %8.1f ps mean, latest %.1f ps, %+.1f and %+.1f ps from the clk mean, %d registers" \
+        "north edge registers" $mean $latest [expr {$mean - $clk_mean}] [expr {$latest - $clk_mean}] [llength $values]]
     }
 
     # Crossing registers of each clock, and the worst pair on one path

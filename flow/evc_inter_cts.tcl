@@ -438,6 +438,10 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# Paths from pred_ready into the collector ahead of repair
+report_checks -from [get_ports pred_ready] -path_delay min_max -format full_clock_expanded -digits 1 \
+  > $out_dir/reports/cts_pred_ready.txt
+
 # Repair at SS and FF
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
