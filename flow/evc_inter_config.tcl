@@ -132,6 +132,12 @@ set hold_buffer_percent 30
 # slew read up to 50% worse once extracted on long nets at SS
 set repair_slew_margin 30
 set repair_cap_margin 10
+set kit_max_slew 320.0
+# The partitions' constraints assume this transition at every input at SS.
+# The limit itself reaches repair and sign-off as the max_transition of the
+# input pins in the partition's timing views, since OpenSTA takes
+# set_max_transition only on clocks, ports and the design.
+set partition_input_slew 100.0
 
 # Global route. Setup read 37 ps and hold 5 ps worse on the first layout's
 # extracted parasitics than here, hence the margins. Hold repair here ran

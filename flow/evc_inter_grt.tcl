@@ -14,6 +14,41 @@ set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
+# Transition at every partition input but the clock, at the slow corner,
+# against the limit that the partition's constraints assume
+proc partition_input_slew {path limit} {
+  global blocks
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] eq "clk"} continue
+      if {[get_nets -quiet -of_objects $pin] eq ""} continue
+      lappend entries [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+  set entries [lsort -real -decreasing -index 0 $entries]
+  set over 0
+  set groups {}
+  foreach entry $entries {
+    lassign $entry slew name
+    if {$slew > $limit} { incr over }
+    regsub {\[\d+\]$} [lindex [split $name /] end] {} port
+    if {![dict exists $groups $port]} { dict set groups $port $entry }
+  }
+  set file [open $path w]
+  puts $file [format "%d partition input pins, %d over %.0f ps, worst %.1f ps at %s" \
+    [llength $entries] $over $limit {*}[lindex $entries 0]]
+  puts $file "\nworst pin of each port"
+  dict for {port entry} $groups { puts $file [format "  %-14s %7.1f ps  %s" $port {*}$entry] }
+  puts $file "\nworst pins"
+  foreach entry [lrange $entries 0 19] { puts $file [format "  %7.1f ps  %s" {*}$entry] }
+  close $file
+  set file [open $path]
+  puts [read $file]
+  close $file
+}
+
 # Use of the routing layers by area, from the router's grid: each box's
 # gcells summed per layer, with the worst gcell and the gcells over capacity
 proc congestion {label box} {
@@ -122,6 +157,17 @@ global_route -start_incremental
 fence_new_cells
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+
+# Legalization and the new routes lengthen some nets after their repair,
+# which then lack the margin: in the second layout two nets of about 150 um
+# on M3 along the spine read 330 ps at sign-off. Slew is repaired once more
+# on the final routes.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+global_route -start_incremental
+fence_new_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_slew.rpt
 check_placement -verbose
 global_connect
 
@@ -130,3 +176,13 @@ report_stage grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/grt_electrical.txt
 write_db $out_dir/grt.odb
 clock_report $out_dir/reports/grt_clock.txt
+partition_input_slew $out_dir/reports/grt_partition_inputs.txt $partition_input_slew
+
+# The partitions' scan outputs are held at 0 in func, so no path may end
+# at a scan_out port in that mode
+report_checks -to [get_ports {scan_out[*]}] -path_delay max -digits 1 > $out_dir/reports/grt_scan_out.txt
+
+# Pins inside the repair margin of the kit's limit, which extraction can
+# push over it
+set_max_transition [expr {0.01 * (100 - $repair_slew_margin) * $kit_max_slew}] [current_design]
+report_check_types -max_slew -violators > $out_dir/reports/grt_slew_margin.txt
