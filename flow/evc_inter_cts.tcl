@@ -80,6 +80,7 @@ estimate_parasitics -placement
 # arrival plus the view's latency
 proc partition_latency {corner} {
   global partition_pins
+  sta::worst_slack_cmd max
   set sum 0.0
   foreach iterm $partition_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -436,6 +437,10 @@ detailed_placement
 read_sdc $sdc_func
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# Paths from pred_ready into the collector ahead of repair
+report_checks -from [get_ports pred_ready] -path_delay min_max -format full_clock_expanded -digits 1 \
+  > $out_dir/reports/cts_pred_ready.txt
 
 # Repair at SS and FF
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
