@@ -179,16 +179,16 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - pass
      - 8,131.1 (sign-off)
      - *Partition Fourth Layout*
-   * - staged RTL, clock tree
+   * - staged RTL, clock tree on the fourth partition's views
      - ``evc_inter``
-     - clock tree, stopped (DPL-0036)
-     - not reached
-     - not reached
-     - -102 before repair
+     - clock tree
+     - -88.8
+     - see record
+     - +4.7
      - not run
      - not run
-     - not reached
-     - README, open items
+     - not recorded
+     - *Top Level: Staged RTL to Global Route*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -17,8 +17,8 @@ OPEN: 26 checks pass, setup, hold and slew among them, and two are open in
 `signoff/pending` (clock-pin slew at TT on one leaf, and two registers in
 the `rtl` check). The top's RTL was revised after the flat timing record
 (staged job bus, reset chain, AXI core-in-reset flag, short `fill_valid`
-path). That RTL passes both benches, coverage and mutants, but has no
-layout yet: its clock-tree stage stops in legalization after hold repair.
+path). That RTL passes both benches, coverage and mutants, and has been
+taken through the clock tree, but has no routed layout yet.
 The top's last layout is the second one, on the RTL before the revision.
 
 **RTL:** frozen at commit 26c3559 and reopened for the top only at commits
@@ -75,12 +75,14 @@ Open (each with its figure in `signoff/pending`):
   (limit 60), and `rtl`, where Yosys maps the half-sequencer's
   `rows_left[1:0]` to flops with a synchronous set that the check finds
   unmatched. No `--record` run has passed yet.
-- Top: no layout on the revised RTL. Its clock-tree stage finds about 1,800
-  hold endpoints (worst -102 ps from `fill_data` into `spine_s0_data`) and
-  adds about 2,500 hold buffers, and legalization then fails at the south
-  end (DPL-0036). The second layout's misses (setup from `fill_valid`, hold
-  from `pred_ready`, two slew pins) are not yet shown fixed on a layout.
-  `levels` and `record` stay open.
+- Top: no routed layout on the revised RTL (run *Top Level: Staged RTL to
+  Global Route*). With the partition's fourth-layout views the clock-tree
+  stage legalizes (setup -88.8 ps at SS, hold +4.7 ps at FF); global route
+  on those views has not run to the end. On views without the input limit
+  global route read setup -58.4 ps from `rst_n` into the port handshakes,
+  which still see `rst_n` without a register. The second layout's misses
+  (setup from `fill_valid`, hold from `pred_ready`, two slew pins) are not
+  yet shown fixed on a layout. `levels` and `record` stay open.
 - Flat timing after the rebudget, with the "after" per-bit table, needs the
   top's layout on the revised RTL.
 - The project's own checks were last run on the third partition and second
