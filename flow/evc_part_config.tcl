@@ -58,7 +58,9 @@ set cts_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_slew 40
-set cts_cluster_size 20
+# Leaves of 20 sinks met 40 ps at SS in the tree but one routed leaf read
+# 62.7 ps at TT in the fourth layout: 16 sinks give the routed leaf room
+set cts_cluster_size 16
 # Leaves of 40 um read 77 ps of clock slew at TT once extracted
 set cts_cluster_diameter 20
 set cts_setup_margin 10

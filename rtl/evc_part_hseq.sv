@@ -326,7 +326,11 @@ module evc_part_hseq #(
   logic       next_chroma;
   logic       next_first;
   logic       next_last;
+  // Rows of a run: 4 * height + 7 (chroma) or (4 << height) + 7 (luma), so
+  // the two low bits are always 1 and only the upper three are kept
+  logic [4:2] next_rows_high;
   logic [4:0] next_rows;
+  assign next_rows = {next_rows_high, 2'b11};
   logic [1:0] next_height;
   logic [4:0] next_tile;
   logic [9:0] next_word [2];
@@ -354,7 +358,7 @@ module evc_part_hseq #(
       next_first <= run_first_of_job;
       next_last <= run_last_of_job;
       next_height <= run_height_code;
-      next_rows <= run_chroma ? 5'(4 * int'(run_height_code) + 7) : 5'((4 << run_height_code) + 7);
+      next_rows_high <= run_chroma ? 3'(int'(run_height_code) + 1) : 3'((1 << run_height_code) + 1);
       next_tile <= run_first_tile;
     end
   end
