@@ -739,11 +739,12 @@ Resets at the ports
 ===================
 
 No port takes a transfer while the logic behind it is in reset. A transfer
-on the first edge at which ``rst_n`` is sampled low is lost, like every other
-state in flight. The ready and valid registers of the descriptor, fill and
-prediction ports clear on ``rst_n`` itself at that edge. The rest of the core
-and the partitions see ``rst_n`` through a chain of two registers, so they
-clear two edges later and leave reset two edges after the release. The
+on the first or second edge at which ``rst_n`` is sampled low is lost, like
+every other state in flight. The ready and valid registers of the
+descriptor, fill and prediction ports clear at the second edge, from the
+first register of the reset chain. The rest of the core and the partitions
+see ``rst_n`` through a chain of two registers, so they clear one edge after
+the ports, and leave reset two edges after the release. The
 minimum lengths of the resets, what each clears and the reset chain are in
 the *Junagadh-MC Specification*, section Resets.
 
@@ -754,10 +755,12 @@ the *Junagadh-MC Specification*, section Resets.
      - while ``rst_n`` is low
      - while ``aresetn`` is low
    * - ``desc_ready``, ``fill_ready``
-     - low
+     - low from the second edge at which ``rst_n`` is sampled low; a
+       transfer at the first or second edge is lost with the reset
      - unaffected
    * - ``pred_valid``
-     - low, and tiles in flight are lost
+     - low from the second edge at which ``rst_n`` is sampled low, and
+       tiles in flight are lost
      - unaffected
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
      - low

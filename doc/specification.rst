@@ -904,10 +904,13 @@ low, and L the reset's length in cycles, every flip-flop of the unit takes
 its reset value at edges e+2 to e+L+1. The chain delays the reset by two
 cycles but does not shorten it, whatever the chain registers held before, so
 every flip-flop sees exactly the length at the pin. The registers of the port
-handshakes (``desc_ready``, ``fill_ready`` and ``pred_valid``) also clear on
-``rst_n`` itself at edge e, so no port takes a transfer after edge e while
-the core still runs for two edges. A transfer at edge e itself is lost with
-the rest of the state in flight.
+handshakes (``desc_ready``, ``fill_ready`` and ``pred_valid``) clear on
+``reset_south_q`` at edge e+1, one edge before the rest of the unit, so no
+port takes a transfer after edge e+1. Transfers at edges e and e+1 are lost
+with the rest of the state in flight. The handshakes take the reset from the
+first chain register rather than from the pin, so that no path runs from the
+``rst_n`` pin across the die: taken from the pin, that path missed setup by
+58 ps at SS (run *Top Level: Staged RTL to Global Route*).
 
 The release counts in the same way. With edge 0 the first edge at which
 ``rst_n`` is sampled high:
@@ -938,8 +941,8 @@ The release counts in the same way. With edge 0 the first edge at which
 ``rst_n`` alone clears the whole core, and the configuration returns to its
 reset values. Jobs, windows and tiles in flight are lost, and the window
 banks keep stale data that no valid state refers to. The descriptor, fill
-and prediction ports do not transfer while it is low or while the chain
-holds the core in reset. The fetch unit is reset with ``rst_n`` and restarts
+and prediction ports do not transfer from the second edge at which it is
+sampled low until the chain releases the core. The fetch unit is reset with ``rst_n`` and restarts
 its stream at a job boundary.
 
 Minimum length

@@ -32,8 +32,11 @@ set fp_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # rows 2 and 3: with S1 in the one fence between rows 2 and 3, their four
 # buses overflowed every vertical layer there (M5 at 142%). J2 shares the
 # fence of S2. J0 is the expander's job register and is placed freely.
+# S0 ends 7.5 um above its start, below the collector's row-1 stage, whose
+# fence begins 15.8 um above the margin: at 17 um the two overlapped
+# (DPL-0017) and legalization could move S0's cells into either.
 set fp_stage_regions {
-  spine_s0 {match {{spine_s0}} south {8 25}}
+  spine_s0 {match {{spine_s0}} south {8 15.5}}
   spine_s1 {match {{spine_s1}} between {2 3}}
   job_j1 {match {{job_j1}} within {3 28.5 52.0}}
   spine_s2 {match {{spine_s2} {job_j2}} between {3 4}}

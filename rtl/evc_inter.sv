@@ -45,8 +45,10 @@ module evc_inter (
   // core reset chain
   // rst_n passes two registers on its way to every flip-flop of the unit: reset_south_q beside the pin, then
   // reset_top_q for the top's own logic and one register beside the partition pins of each row. The whole unit
-  // therefore enters and leaves reset on the same edge. The port handshakes also drop on rst_n itself, so no port
-  // takes a transfer once the reset has been sampled, and they rise only after the chain has released the logic.
+  // therefore enters and leaves reset on the same edge. The port handshakes drop from the first edge that samples
+  // rst_n low (reset_south_q), so no port takes a transfer once the reset has been sampled, and they rise only after
+  // the chain has released the logic. They take rst_n from the register and not from the pin: straight from the pin,
+  // rst_n ran across the die into the ready outputs and core_up and missed setup by 58 ps at SS.
   // Each chain register carries keep so that synthesis does not merge the five copies, which are placed apart.
   logic reset_south_q;
   logic reset_top_q;
@@ -80,7 +82,7 @@ module evc_inter (
     reset_row4_q <= reset_south_q;
   end
 
-  assign port_rst_n = rst_n && reset_south_q && reset_top_q;
+  assign port_rst_n = reset_south_q && reset_top_q;
 
   // registers
   logic        request;
