@@ -150,6 +150,10 @@ own-checks: $(PART)/final.odb $(TOP)/final.odb
 	scripts/check_reset_x.sh
 	scripts/check_fill_latency.sh
 	python3 scripts/check_ir_sum.py
+	$(call openroad,evc_part,check_floorplan_place,scripts/check_floorplan.tcl,STAGE=place)
+	$(call openroad,evc_inter,check_floorplan_place,scripts/check_floorplan.tcl,STAGE=place)
+	$(call openroad,evc_part,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
+	$(call openroad,evc_inter,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
 
 # Every level from a clean checkout to GDS, its sign-off run and the own checks
 signoff: part-signoff top-signoff own-checks

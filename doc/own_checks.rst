@@ -8,6 +8,8 @@ scripts under ``scripts/`` cover them: the threshold-voltage mix, the fill
 latency to row 4, a four-state simulation of the resets, a shift through
 every scan chain, the static IR drop of both levels added per rail, and flat
 timing across the hierarchy. The floorplan targets are checked by a script of the flow.
+Its fence-overlap test was seen to fail on the clock-tree database of *Top
+Level: Staged RTL to Global Route*, whose S0 and collector row-1 fences overlap.
 
 Every script runs from the repository root, prints one line that starts with
 ``PASS`` or ``FAIL``, and exits non-zero on a failure. A check that cannot run
@@ -43,6 +45,14 @@ copy of its input under ``build/checks/`` and passes only if that copy fails.
      - ``make flat-timing`` (``scripts/flat_timing.tcl``)
      - setup and hold slack at least 0 in func and shift at SS and FF, with
        both netlists and every copy's parasitics read
+   * - floorplan
+     - ``STAGE=place`` or ``final`` with ``scripts/check_floorplan.tcl``
+       (``make check-floorplan``, and both stages in ``make own-checks``)
+     - partition utilization within 5 points of 53% at placement (fill
+       cells not counted; reported only at later stages), aspect within 0.1
+       of 1.4, banks, pin sides, keep-out, channels of at most 10 um, routing
+       layers, chains balanced, and at the top every fence present, holding
+       its stage and overlapping no other fence
 
 Vt mix
 ======

@@ -32,15 +32,16 @@ set fp_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # rows 2 and 3: with S1 in the one fence between rows 2 and 3, their four
 # buses overflowed every vertical layer there (M5 at 142%). J2 shares the
 # fence of S2. J0 is the expander's job register and is placed freely.
-# S0 ends 7.5 um above its start, below the collector's row-1 stage, whose
-# fence begins 15.8 um above the margin: at 17 um the two overlapped
-# (DPL-0017) and legalization could move S0's cells into either.
+# S0 and the collector's row-1 stage overlapped (DPL-0017), so legalization
+# could move cells of either into the other. S0 cut to 7.5 um made the
+# global placer diverge (GPL-0305) on its 523 scan flops, so the row-1 stage
+# moves 9 um north instead, still beside row 1's fill and tile pins.
 set fp_stage_regions {
-  spine_s0 {match {{spine_s0}} south {8 15.5}}
+  spine_s0 {match {{spine_s0}} south {8 24}}
   spine_s1 {match {{spine_s1}} between {2 3}}
   job_j1 {match {{job_j1}} within {3 28.5 52.0}}
   spine_s2 {match {{spine_s2} {job_j2}} between {3 4}}
-  collect_row1 {match {{^u_collect_row1\.} {^row_data\\?\[(\d+)\\?\]}} bits {480 639} beside 1}
+  collect_row1 {match {{^u_collect_row1\.} {^row_data\\?\[(\d+)\\?\]}} bits {480 639} beside 1 shift 9}
   collect_row2 {match {{^u_collect_row2\.} {^row_data\\?\[(\d+)\\?\]}} bits {320 479} beside 2}
   collect_row3 {match {{^u_collect_row3\.} {^row_data\\?\[(\d+)\\?\]}} bits {160 319} beside 3}
   collect_row4 {match {{^u_collect_row4\.} {^row_data\\?\[(\d+)\\?\]}} bits {0 159} beside 4}

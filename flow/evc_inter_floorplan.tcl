@@ -118,6 +118,7 @@ foreach {name place} $fp_stage_regions {
     set y2 [expr {[row_bottom $row] + $high}]
   } elseif {[dict exists $place beside]} {
     set middle [expr {[row_bottom [dict get $place beside]] + $part_height / 6}]
+    if {[dict exists $place shift]} { set middle [expr {$middle + [dict get $place shift]}] }
     set y1 [expr {$middle - $fp_row_stage_height / 2}]
     set y2 [expr {$middle + $fp_row_stage_height / 2}]
   } elseif {[dict exists $place south]} {

@@ -162,6 +162,7 @@ if {$design eq "evc_part"} {
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -171,7 +172,11 @@ if {$design eq "evc_part"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  if {abs($utilization - $fp_utilization) > 0.05} {
+  # The target is the floorplan's, held at placement; the tree, the repairs
+  # and the ECO add cells after it, so a final database only reports it
+  if {$stage ni {floorplan pdn gpl place}} {
+    note [format "utilization after placement is not held to the floorplan's %.0f%%" [expr {100 * $fp_utilization}]]
+  } elseif {abs($utilization - $fp_utilization) > 0.05} {
     fail [format "utilization %.1f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $fp_utilization}]]
   }
   set aspect [expr {double([$core dx]) / [$core dy]}]
@@ -320,6 +325,7 @@ if {$design eq "evc_inter"} {
   }
 
   # Pipeline stages inside their fences, S1 and S2 between their rows
+  set fence_boxes {}
   foreach {name place} $fp_stage_regions {
     set region [$block findRegion $name]
     if {$region eq "NULL"} {
@@ -327,6 +333,11 @@ if {$design eq "evc_inter"} {
       continue
     }
     lassign [box_um [lindex [$region getBoundaries] 0]] rx1 ry1 rx2 ry2
+    # Exclusive fences that overlap leave their shared area to either group
+    foreach {other ox1 oy1 ox2 oy2} $fence_boxes {
+      if {$rx1 < $ox2 && $ox1 < $rx2 && $ry1 < $oy2 && $oy1 < $ry2} { fail "regions $other and $name overlap" }
+    }
+    lappend fence_boxes $name $rx1 $ry1 $rx2 $ry2
     if {[dict exists $place between]} {
       lassign [dict get $place between] south north
       lassign $row_box([expr {$south - 1}]) -> south_top
