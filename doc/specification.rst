@@ -409,9 +409,8 @@ every request granted at once and the partition's read latency of 3 cycles,
 the ``done`` pulse comes 245 cycles after the ``start`` pulse for a searched
 job and 141 cycles after it for a job that terminates early. Refused requests
 stretch that time, and the engine has no bound of its own under heavy traffic
-of higher priority. In the partition workload
-run the lower-priority reads still fit, and the job rate is given under
-`Verification`_.
+of higher priority. In the partition workload run the lower-priority reads
+still fit, and the job rate is given under `Verification`_.
 
 Costs are 17 bits wide. Synthesized alone, the engine takes 7,985 cells with
 1,761 flip-flops (run record *H_COLS Trial Synthesis*).
@@ -881,7 +880,8 @@ unit enters and leaves reset on the same edge.
      - drives
    * - ``reset_south_q``
      - south end, beside the ``rst_n`` pin
-     - the five registers below, and the port handshakes
+     - the five registers below, and the port handshakes together with
+       ``reset_top_q``
    * - ``reset_row1_q``
      - beside the pins of row 1
      - ``u_part_0`` and ``u_part_1``
@@ -897,20 +897,24 @@ unit enters and leaves reset on the same edge.
    * - ``reset_top_q``
      - spine
      - every ``clk``-domain register of the top, the job bus and fill
-       stages included, and the port handshakes
+       stages included, and the port handshakes together with
+       ``reset_south_q``
 
 With edge e the first rising edge of ``clk`` at which ``rst_n`` is sampled
 low, and L the reset's length in cycles, every flip-flop of the unit takes
 its reset value at edges e+2 to e+L+1. The chain delays the reset by two
 cycles but does not shorten it, whatever the chain registers held before, so
-every flip-flop sees exactly the length at the pin. The registers of the port
-handshakes (``desc_ready``, ``fill_ready`` and ``pred_valid``) clear on
-``reset_south_q`` at edge e+1, one edge before the rest of the unit, so no
-port takes a transfer after edge e+1. Transfers at edges e and e+1 are lost
-with the rest of the state in flight. The handshakes take the reset from the
-first chain register rather than from the pin, so that no path runs from the
-``rst_n`` pin across the die: taken from the pin, that path missed setup by
-58 ps at SS (run *Top Level: Staged RTL to Global Route*).
+every flip-flop sees the length at the pin. The registers of the port
+handshakes (``desc_ready``, ``fill_ready``, ``pred_valid`` and
+``pred_last``) and the AXI slave's core-up register are reset while
+either chain register is low (``port_rst_n``, the AND of ``reset_south_q``
+and ``reset_top_q``). They therefore clear at edge e+1, one edge before the
+rest of the unit, so no port takes a transfer after edge e+1, and they are
+released at the same edge as the logic behind them. Transfers at edges e
+and e+1 are lost with the rest of the state in flight. The handshakes take
+the reset from the chain rather than from the pin, so that no path runs
+from the ``rst_n`` pin across the die. Taken from the pin, that path missed
+setup by 58.4 ps at SS (run *Top Level: Staged RTL to Global Route*).
 
 The release counts in the same way. With edge 0 the first edge at which
 ``rst_n`` is sampled high:
@@ -942,8 +946,8 @@ The release counts in the same way. With edge 0 the first edge at which
 reset values. Jobs, windows and tiles in flight are lost, and the window
 banks keep stale data that no valid state refers to. The descriptor, fill
 and prediction ports do not transfer from the second edge at which it is
-sampled low until the chain releases the core. The fetch unit is reset with ``rst_n`` and restarts
-its stream at a job boundary.
+sampled low until the chain releases the core. The fetch unit is reset with
+``rst_n`` and restarts its stream at a job boundary.
 
 Minimum length
 --------------
@@ -961,10 +965,13 @@ for longer, from edge e to edge 2 after the release, L + 3 cycles.
 AXI slave during a core reset
 -----------------------------
 
-The AXI slave stays out of reset and takes a core-in-reset flag from the end
-of the chain. The flag is set from the first edge at which ``rst_n`` is
-sampled low, and it clears at edge 2 after the release, when the register
-file has left reset. While the flag is set the slave holds ``axi_awready``,
+The AXI slave stays out of reset and takes a core-in-reset flag from the
+chain. The flag is set while the ``rst_n`` pin is low or the core-up
+register ``core_up_q`` is low. That register sits in the register file and
+samples ``port_rst_n``, so it falls at edge e+2 and rises at edge 2 after
+the release, when the register file has left reset. The pin covers the
+edges before it falls, so the flag is set from the first edge at which
+``rst_n`` is sampled low. While the flag is set the slave holds ``axi_awready``,
 ``axi_wready`` and ``axi_arready`` low, so an access offered then waits, and
 none reaches a ``clk``-domain register. An access that the slave accepts at
 the first ``aclk`` edge at which ``rst_n`` is low, or that it holds when
@@ -1079,8 +1086,12 @@ four chains and the top four of its own, 36 in all on ``scan_in[35:0]`` and
 gate, so gated registers shift. Every scan output passes through an
 ``evc_scan_gate`` and is the chain tail ANDed with ``scan_mode``, so it is
 constant in the ``func`` mode. Shift runs at 100 MHz on both clock ports.
-The SRAMs are not in the chains, and the registers beside them are. Chain
-lengths are measured in the run record.
+The SRAMs are not in the chains, and the registers beside them are. The
+flow cuts each level's scan flip-flops into four chains of equal length
+(run *Partition First Layout* gives four chains of 2,333 in the
+partition). The lengths of the delivered layouts are handed over with them,
+as given in the *Junagadh-MC Integration Notes*, section Test modes and
+scan.
 
 Power
 =====
@@ -1091,8 +1102,11 @@ Each SRAM is counted at 3.5 mW. The kit's model of ``fakeram_256x64`` gives
 2.69 mW, and 3.5 mW allows 52 of the 74 inputs (64 data, 8 address, chip and
 write enable) to switch in every cycle, more than random data would. The 64
 SRAMs draw 224 mW, which is 1.03 W/mm2 over the top's outline. The model is
-typical-only, so this figure is an estimate. The whole unit's power comes from
-the top workload run's activity and is measured in the run record.
+typical-only, so this figure is an estimate. The whole unit's power is
+measured by sign-off on the activity of the top's workload run. It was
+630.6 mW at TT in run *Top Level: Second Layout*, of which one partition
+draws 77.0 mW in run *Partition Fourth Layout*. These are estimates for the
+same reason.
 
 The static drop is at most 3% per rail. The drop inside a partition and the
 drop in the top's grid down to the partition add, so the limit is shared. A
@@ -1186,20 +1200,30 @@ Budgets
    * - fill latency, port to SRAM write in row 4
      - 5
      - 5
-     - measured in the run record
+     - 5 over 544 row-4 beats (project check in run *Top Level: Second
+       Layout*), and 5 on the revised RTL (fill-latency testbench)
    * - static drop, partition and top
      - 0.5% and 1.5%
      - 1.0% and 2.0%
-     - measured in the run record
+     - partition 0.63% on VDD and 0.60% on VSS (run *Partition Fourth
+       Layout*), top 1.74% and 1.40% (run *Top Level: Second Layout*)
    * - SLVT share of cells, each level
      -
      - 25%
-     - partition 8.3% after synthesis (run record *H_COLS Trial
-       Synthesis*), top measured in the run record
-   * - worst setup slack at SS, every mode and context
+     - partition 8.3% after synthesis (run *H_COLS Trial Synthesis*),
+       2.7% in the partition and 6.0% in the top on the final netlists
+       (run *Top Level: Second Layout*)
+   * - worst setup slack at SS, every mode
      -
      - 0 ps
-     - measured in the run record
+     - partition +31.9 ps at sign-off (run *Partition Fourth Layout*), top
+       -20.5 ps on the RTL before the revision (run *Top Level: Second
+       Layout*)
+
+The top's figures in this table come from its layout on the RTL before the
+job bus stages and the reset chain. Its final layout on the revised RTL,
+and flat timing of that layout with the partition's in all eight contexts,
+give the figures for this release.
 
 The cell limits are twice each level's estimate, because synthesis settings
 alone move the count by half. The first synthesis is compared with the
@@ -1258,6 +1282,9 @@ and the register responses. The runs are named in the design files
        the job that released the buffer is still in its vertical pass, with
        the assertion that ``job_valid`` never arrives while ``job_ready`` is
        low
+   * - long_window
+     - a 130-beat window without ``fill_last`` while another job's tiles
+       wait in the slot that it would reach
 
 .. list-table:: Top runs
    :header-rows: 1
@@ -1323,11 +1350,9 @@ The top's figures come from runs on the RTL with the job bus stages, the
 credit-only dispatch and the reset chain. The partition's RTL did not change
 with that revision, and its benches were run again with the same results.
 
-The partition's ``long_window`` run sends a 130-beat window without
-``fill_last`` while another job's tiles wait in the slot it would reach, and
-the top's ``affine`` run adds the largest window of the specification (66
-beats) and replays single-job units on every partition. These runs were added
-for mutants that had survived.
+The partition's ``long_window`` run, and the turns of the top's ``affine``
+run that send the largest window (66 beats) and replay single-job units on
+every partition, were added for mutants that had survived.
 
 Surviving mutants that remain, and why:
 
@@ -1341,8 +1366,8 @@ Surviving mutants that remain, and why:
   costs power only, because every partition takes ``job_data`` with its own
   ``job_valid``. A check that the ``job_data`` pins of rows 2 to 4 hold
   between jobs, as stated under `Job bus`_, catches it. That check is in
-  the fill-latency testbench, which looks inside the unit; the mutant
-  count runs the top testbench, which sees only the unit's ports.
+  the fill-latency testbench, which looks inside the unit, while the
+  mutant count runs the top testbench, which sees only the unit's ports.
 * ``drop_read`` in ``evc_inter_axi`` stuck at its inactive value. It changes
   only when the SLVERR of a read cut by ``rst_n`` comes, and the interface
   specification gives no latency for that response.
