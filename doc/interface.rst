@@ -2,11 +2,16 @@
 Junagadh-MC Interface Specification
 ===================================
 
-This is what is seen at the ports of the top level ``evc_inter`` and of the
-prediction partition ``evc_part``, and at the AXI4-Lite registers. The
-behaviour behind the ports (vector derivation, cutting into jobs, window
-boxes, refinement, filtering, tile order) is defined in the *Junagadh-MC
-Specification*, and the timing budgets of the ports in its section Clocking.
+The top level ``evc_inter`` takes coding-unit descriptors from
+motion-vector derivation and reference windows from the frame fetch unit at
+the south end of its spine, and returns predicted tiles to reconstruction at
+the north end. Software reaches its registers over AXI4-Lite. Inside, the
+top drives eight copies of the prediction partition ``evc_part`` over the
+job bus, the fill spine and the tile ports. This document gives what is
+seen at the ports of both levels and at the registers. The behaviour behind
+the ports (vector derivation, cutting into jobs, window boxes, refinement,
+filtering, tile order) is defined in the *Junagadh-MC Specification*, and
+the timing budgets of the ports in its section Clocking.
 
 Top-level ports
 ===============
@@ -738,15 +743,16 @@ Where requests meet
 Resets at the ports
 ===================
 
-No port takes a transfer while the logic behind it is in reset. A transfer
-on the first or second edge at which ``rst_n`` is sampled low is lost, like
-every other state in flight. The ready and valid registers of the
-descriptor, fill and prediction ports clear at the second edge, from the
-first register of the reset chain. The rest of the core and the partitions
-see ``rst_n`` through a chain of two registers, so they clear one edge after
-the ports, and leave reset two edges after the release. The
-minimum lengths of the resets, what each clears and the reset chain are in
-the *Junagadh-MC Specification*, section Resets.
+No port takes a transfer while the logic behind it is in reset. The core
+and the partitions see ``rst_n`` through a chain of two registers, so they
+clear at the third edge at which ``rst_n`` is sampled low and leave reset
+two edges after the release. The ready and valid registers of the
+descriptor, fill and prediction ports are reset while either register of
+the chain is low. They clear at the second edge, one edge before the logic
+behind them, and are released with it. A transfer on the first or second
+edge at which ``rst_n`` is sampled low is lost, like every other state in
+flight. The minimum lengths of the resets, what each clears and the reset
+chain are in the *Junagadh-MC Specification*, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -755,10 +761,10 @@ the *Junagadh-MC Specification*, section Resets.
      - while ``rst_n`` is low
      - while ``aresetn`` is low
    * - ``desc_ready``, ``fill_ready``
-     - low from the second edge at which ``rst_n`` is sampled low; a
+     - low from the second edge at which ``rst_n`` is sampled low, and a
        transfer at the first or second edge is lost with the reset
      - unaffected
-   * - ``pred_valid``
+   * - ``pred_valid``, ``pred_last``
      - low from the second edge at which ``rst_n`` is sampled low, and
        tiles in flight are lost
      - unaffected
@@ -772,8 +778,7 @@ the *Junagadh-MC Specification*, section Resets.
      - low, and the response of a transfer in progress is lost
    * - partition ``job_ready``, ``tile_valid``, ``buf_free``, ``stat_busy``,
        ``stat_et``
-     - low, from two edges after the first edge at which ``rst_n`` is
-       low
+     - low from the third edge at which the top's ``rst_n`` is sampled low
      - unaffected
 
 A partition's ``rst_n`` goes straight to its control registers, so its
@@ -802,8 +807,9 @@ edges:
      - the second ``aclk`` edge at which ``aresetn`` is sampled high
 
 Until then the AXI ready signals stay low, so an access offered during the
-reset or just after it waits rather than being refused. ``fill_ready`` rises only once a job has been sent,
-which takes at least 22 cycles after a descriptor. After ``rst_n`` the
+reset or just after it waits rather than being refused. ``fill_ready``
+rises only once a job has been sent, which takes at least 22 cycles after
+a descriptor. After ``rst_n`` the
 configuration has its reset values, so the unit takes descriptors at once
 with ``CTRL.enable`` set and the picture size 7680 x 4320.
 
