@@ -118,8 +118,10 @@ Partition and top runs are the runs of the partition and top testbenches.
      - Fixed. ``aclk``'s tree gets the insertion target of the top's
        ``clk`` flip-flops, with at most 30 ps between the two at the
        crossing registers.
-     - first full layout run, not yet made (clock tree report and flat
-       timing of the crossing paths at SS and FF)
+     - run *Top Level: Second Layout*, whose final clock report puts the
+       capture clock at most 27.5 ps after the launch clock between the
+       domains at SS and 26.2 ps at FF, and whose sign-off timing at SS
+       and FF has no miss on those paths
    * - DR-11
      - The size check allows half again over the cell ceilings of 52,000
        and 28,000, so a level can reach three times its estimate before it
@@ -140,8 +142,10 @@ Partition and top runs are the runs of the partition and top testbenches.
      - medium
      - Fixed. The split is 1.0% for the partition and 2.0% for the top in
        both limits, and the top is fed at bump sites on a 50 um pitch.
-     - first full layout run, not yet made (static IR at both levels and
-       the sum of the two drops)
+     - sign-off ``ir`` at both levels, 0.63% and 0.60% in the partition
+       (run *Partition Fourth Layout*) and 1.74% and 1.40% in the top (run
+       *Top Level: Second Layout*), and the project's IR sum check, 2.67%
+       and 1.99% with the partition's third layout (same top run)
 
 Later findings
 ==============
@@ -278,8 +282,9 @@ in it.
        cycle is accepted, written and then cleared, and a read returns
        reset values.
      - medium
-     - Fixed. The slave takes a core-in-reset flag from the end of the
-       reset chain and holds its ready signals low while it is set. The
+     - Fixed. The slave takes a core-in-reset flag from the reset chain
+       and the ``rst_n`` pin, and holds its ready signals low while it is
+       set. The
        specification gives the first accepted access, at the third ``aclk``
        edge after the release of ``rst_n``.
      - top run ``reset_access``: an AXI write and read in the first cycle
