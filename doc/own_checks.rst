@@ -6,10 +6,11 @@ Most of the sign-off of Junagadh-MC is done by the ``signoff`` command. A few
 targets of the *Junagadh-MC Specification* are not measured by it, and the
 scripts under ``scripts/`` cover them: the threshold-voltage mix, the fill
 latency to row 4, a four-state simulation of the resets, a shift through
-every scan chain, the static IR drop of both levels added per rail, and flat
-timing across the hierarchy. The floorplan targets are checked by a script of the flow.
-Its fence-overlap test was seen to fail on the clock-tree database of *Top
-Level: Staged RTL to Global Route*, whose S0 and collector row-1 fences overlap.
+every scan chain, the static IR drop of both levels added per rail, flat
+timing across the hierarchy, and the floorplan targets. The floorplan
+check's fence-overlap test was seen to fail on the clock-tree database of
+run *Top Level: Staged RTL to Global Route*, whose S0 and collector row-1
+fences overlap.
 
 Every script runs from the repository root, prints one line that starts with
 ``PASS`` or ``FAIL``, and exits non-zero on a failure. A check that cannot run
@@ -87,6 +88,14 @@ are sampled high.
 The check fails if any beat takes more than 5 cycles, if a row-4 beat is
 never written, if a write has no beat or other data, if ``fill_last``
 disagrees with the dispatcher's count, or if no row-4 beat was measured.
+
+Because it sees inside the unit, the same testbench also checks the job
+bus. At each of the eight partitions it asserts that ``job_valid`` never
+arrives while ``job_ready`` is low, since a job that meets a full queue
+would be lost. It counts the jobs that each partition takes and finishes,
+and fails when a partition takes none or finishes fewer than it took. It
+also fails when the ``job_data`` pins of rows 2 and 3 (from J1) or of row 4
+(from J2) change in a cycle without a job for them.
 
 The self-test copies the RTL to ``build/checks/`` and puts one more register
 in front of every partition's fill writer. Every row-4 beat then takes 6
@@ -277,10 +286,42 @@ without the FF rows of ``u_part_5``, and without the SS row of
 Results
 =======
 
-The runs below were made on the netlists of the flow's current placed
-databases, written to ``build/checks/`` with ``write_verilog``, and on the
-current synthesized netlists and RTL. The final routed netlists have not
-been checked yet.
+The last complete run of these checks is the one in run *Top Level: Second
+Layout*, where ``make own-checks`` ran on the final netlists of the
+partition's third layout and the top's second layout. That top was built on
+the RTL before the job bus stages and the reset chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - input
+     - result
+   * - Vt mix
+     - both final netlists
+     - PASS, 2.7% SLVT in the partition and 6.0% in the top
+   * - scan shift
+     - both final netlists, the partition's 4 chains and the top's 36
+     - PASS
+   * - resets
+     - synthesized netlists
+     - PASS
+   * - fill latency
+     - RTL, case ``workload``
+     - PASS, 5 cycles at worst over 544 row-4 beats
+   * - IR drop sum
+     - both sign-off reports
+     - PASS, 2.667% on VDD and 1.991% on VSS
+
+On the revised top RTL the fill-latency testbench passes on the cases
+``workload``, ``affine``, ``mixed``, ``uni``, ``units8`` and ``norefine``,
+with every row-4 beat written in 5 cycles and the job bus checks above
+holding. These checks on the final layouts of this release, with the
+revised top, give the figures for the hand-off.
+
+The first runs of the checks, on the placed databases and synthesized
+netlists that stood before the first layouts, gave the figures below. No
+run record holds them.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +335,6 @@ been checked yet.
    * - Vt mix
      - ``evc_inter``, synthesized and placed
      - PASS, 9.7% and 7.2% SLVT
-   * - fill latency
-     - RTL, cases ``workload``, ``affine``, ``mixed``, ``uni``, ``units8``
-       and ``norefine``
-     - PASS, every row-4 beat written in 5 cycles
-   * - resets
-     - synthesized netlists, four runs
-     - PASS
    * - scan shift
      - placed ``evc_part``, 4 chains of 2,333
      - PASS
