@@ -968,7 +968,7 @@ AXI slave during a core reset
 The AXI slave stays out of reset and takes a core-in-reset flag from the
 chain. The flag is set while the ``rst_n`` pin is low or the core-up
 register ``core_up_q`` is low. That register sits in the register file and
-samples ``port_rst_n``, so it falls at edge e+2 and rises at edge 2 after
+samples ``port_rst_n``, so it falls at edge e+1 and rises at edge 2 after
 the release, when the register file has left reset. The pin covers the
 edges before it falls, so the flag is set from the first edge at which
 ``rst_n`` is sampled low. While the flag is set the slave holds ``axi_awready``,
@@ -1349,6 +1349,14 @@ and the register responses. The runs are named in the design files
 The top's figures come from runs on the RTL with the job bus stages, the
 credit-only dispatch and the reset chain. The partition's RTL did not change
 with that revision, and its benches were run again with the same results.
+Two later changes came after these figures. The top's port handshakes now
+take their reset from the chain instead of the pin, and every run of the top
+testbench passes on that RTL. The partition's half-sequencer now registers
+only the three upper bits of a run's row count and ties the two low bits to
+1, which they always are. Synthesis had turned those two registers into
+flip-flops with a synchronous set, which the equivalence check could not
+match (``u_hseq.rows_left[1:0]``). The coverage and mutant figures of both
+levels were taken before these changes.
 
 The partition's ``long_window`` run, and the turns of the top's ``affine``
 run that send the largest window (66 beats) and replay single-job units on
