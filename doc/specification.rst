@@ -1131,7 +1131,8 @@ The partition is a rectangle of about 1.4:1 with its short side on the
 spine. One ``fakeram_256x64`` is 16.72 x 42.0 um, 702 um2, with every signal
 pin on one long edge on M4. Eight macros take 5,618 um2. With an estimated
 5,400 um2 of cells, 53% utilization needs 20,789 um2, which at 1.4:1 is
-about 171 x 122 um. The outline is set from the first synthesis.
+about 171 x 122 um. The outline was set from the first synthesis at
+181.872 x 130.140 um (run *Partition Fourth Layout*).
 
 The list 0 banks sit in a row along the north edge and the list 1 banks along
 the south edge, at the end away from the spine. Each macro stands with its
@@ -1151,7 +1152,8 @@ Top
 Partitions are placed in four rows, the west copy as drawn and the east copy
 mirrored about the vertical axis, with 10 um between rows and a 60 um spine
 between the columns. That is 2 x 171 + 60 = 402 um by 4 x 122 + 3 x 10 =
-518 um, and the top is about 410 x 530 um. Partitions 0 and 1 form row 1 at
+518 um, and the top is about 410 x 530 um. With the larger partition the
+top's outline is 426.0 x 552.4 um (run *First Placement, Both Levels*). Partitions 0 and 1 form row 1 at
 the south end and partitions 6 and 7 row 4 at the north end. Even partitions
 are on the west side. Fill, descriptors, AXI4-Lite, clocks, resets and scan
 enter at the south end of the spine, and the prediction port leaves at the
@@ -1160,7 +1162,9 @@ north end.
 The SoC's keep-out is 25 x 25 um, centred on row 3, with its east side 5 um
 inside the spine's east edge. It blocks every signal layer. With the
 partitions centred in the planned outline it spans x = 205 to 230 um and y =
-318.5 to 343.5 um, with the spine from x = 175 to 235 um. The 30 um of spine
+318.5 to 343.5 um, with the spine from x = 175 to 235 um. In the built
+outline it spans x = 212.952 to 237.952 um and y = 333.658 to 358.658 um
+(run *Top Level: Second Layout*). The 30 um of spine
 west of it hold 833 M3, 625 M5 and 468 M7 vertical tracks. The through
 traffic at that latitude is the fill beat from S1 to S2 (514 wires), the job
 word from J1 to J2 (306 bits and two valid bits) and the tile path from the
