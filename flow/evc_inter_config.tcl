@@ -36,6 +36,9 @@ set fp_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # could move cells of either into the other. S0 cut to 7.5 um made the
 # global placer diverge (GPL-0305) on its 523 scan flops, so the row-1 stage
 # moves 9 um north instead, still beside row 1's fill and tile pins.
+# The tile counter's event register samples pred_ready, so it joins the
+# collector at the north end; placed with the other registers it was 480 um
+# from the pin and missed setup by 10.8 ps at the clock tree.
 set fp_stage_regions {
   spine_s0 {match {{spine_s0}} south {8 24}}
   spine_s1 {match {{spine_s1}} between {2 3}}
@@ -45,12 +48,17 @@ set fp_stage_regions {
   collect_row2 {match {{^u_collect_row2\.} {^row_data\\?\[(\d+)\\?\]}} bits {320 479} beside 2}
   collect_row3 {match {{^u_collect_row3\.} {^row_data\\?\[(\d+)\\?\]}} bits {160 319} beside 3}
   collect_row4 {match {{^u_collect_row4\.} {^row_data\\?\[(\d+)\\?\]}} bits {0 159} beside 4}
-  collect {match {{^u_collect\.} {^pred_data}} north {5 25}}
+  collect {match {{^u_collect\.} {^pred_data} {^u_regs\.tile_event_q}} north {5 25}}
 }
 set fp_stage_reach 12.0
 set fp_row_stage_height 12.0
-# Each row's reset register, by row, beside the row's reset pins
+# Each row's reset register, by row, beside the row's reset pins, and the
+# first chain register above the rst_n pin. Left to the placer, that one
+# went 466 um north, next to the handshakes that it also drives, and rst_n
+# reached it with 2.4 ps to spare at the clock tree.
+set fp_reset_south_inset 3.0
 set fp_reset_registers {
+  south {^reset_south_q}
   1 {^reset_row1_q}
   2 {^reset_row2_q}
   3 {^reset_row3_q}

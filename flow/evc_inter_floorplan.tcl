@@ -169,9 +169,16 @@ foreach {row pattern} $fp_reset_registers {
   }
   if {[llength $inst] != 1} { error "[llength $inst] instances match $pattern" }
   set inst [lindex $inst 0]
-  set y [expr {round([row_bottom $row] * $dbu) + $reset_pin_y}]
-  set x_east [expr {$y > $ky1 && $y < $ky2 ? $keepout_x1 : $spine_east}]
-  set x [expr {round(($spine_west + $x_east) / 2 * $dbu)}]
+  if {$row eq "south"} {
+    # The first chain register, at the south end above the rst_n pin
+    set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[[$block getCoreArea] yMin] + round($fp_reset_south_inset * $dbu)}]
+  } else {
+    set y [expr {round([row_bottom $row] * $dbu) + $reset_pin_y}]
+    set x_east [expr {$y > $ky1 && $y < $ky2 ? $keepout_x1 : $spine_east}]
+    set x [expr {round(($spine_west + $x_east) / 2 * $dbu)}]
+  }
   set site_row {}
   foreach candidate [$block getRows] {
     set row_box [$candidate getBBox]
@@ -179,7 +186,7 @@ foreach {row pattern} $fp_reset_registers {
       set site_row $candidate
     }
   }
-  if {$site_row eq ""} { error "no row at the reset pins of row $row" }
+  if {$site_row eq ""} { error "no row for the reset register of $row" }
   set row_box [$site_row getBBox]
   set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_dbu) * $site_dbu}]
   set width [[$inst getMaster] getWidth]
