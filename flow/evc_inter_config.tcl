@@ -38,7 +38,8 @@ set fp_keepout_layers {M1 M2 M3 M4 M5 M6 M7}
 # moves 9 um north instead, still beside row 1's fill and tile pins.
 # The tile counter's event register samples pred_ready, so it joins the
 # collector at the north end; placed with the other registers it was 480 um
-# from the pin and missed setup by 10.8 ps at the clock tree.
+# from the pin and missed setup by 10.8 ps at the clock tree. A second
+# register, placed freely, carries the event to the counter.
 set fp_stage_regions {
   spine_s0 {match {{spine_s0}} south {8 24}}
   spine_s1 {match {{spine_s1}} between {2 3}}

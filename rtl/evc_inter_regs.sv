@@ -106,9 +106,12 @@ module evc_inter_regs (
   end
 
   // events are registered here first, away from the ports and the partitions
+  // Tiles are delivered at the north end, so tile_event_q sits beside the
+  // prediction port and tile_step_q carries the event to the counter.
   logic        unit_event_q;
   logic        job_event_q;
   logic        tile_event_q;
+  logic        tile_step_q;
   logic        fill_event_q;
   logic [31:0] fill_event_job_q;
   logic        desc_event_q;
@@ -127,6 +130,7 @@ module evc_inter_regs (
       unit_event_q <= 1'b0;
       job_event_q  <= 1'b0;
       tile_event_q <= 1'b0;
+      tile_step_q  <= 1'b0;
       fill_event_q <= 1'b0;
       desc_event_q <= 1'b0;
       stat_et_q    <= '0;
@@ -135,6 +139,7 @@ module evc_inter_regs (
       unit_event_q <= unit_accepted;
       job_event_q  <= job_accepted;
       tile_event_q <= tile_delivered;
+      tile_step_q  <= tile_event_q;
       fill_event_q <= fill_error;
       desc_event_q <= descriptor_error;
       stat_et_q    <= stat_et;
@@ -174,7 +179,7 @@ module evc_inter_regs (
     end else begin
       unit_count_q <= unit_count_q + {31'd0, unit_event_q};
       job_count_q  <= job_count_q + {31'd0, job_event_q};
-      tile_count_q <= tile_count_q + {31'd0, tile_event_q};
+      tile_count_q <= tile_count_q + {31'd0, tile_step_q};
       et_count_q   <= et_count_q + {28'd0, et_pulses_q};
     end
   end
