@@ -25,11 +25,23 @@ foreach name $case_ports {
   $buffer setPlacementStatus PLACED
 }
 
+# At the top, repair buffers that land in a stage's fence join it. Left
+# out, legalization piled 758 of them against the edge of S1's fence, and
+# global route overflowed there.
+set fences flow/${design}_fences.tcl
+if {[file exists $fences]} {
+  source $fences
+} else {
+  proc fence_new_cells {} {}
+}
+
 estimate_parasitics -placement
 repair_design
+fence_new_cells
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin -skip_last_gasp
+fence_new_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
