@@ -6,6 +6,25 @@ PART_STAGES := $(PART)/cts.odb $(PART)/grt.odb $(PART)/route.odb $(PART)/eco.odb
 
 $(PART_STAGES) $(PART_VIEWS): THREADS = $(BACKEND_THREADS)
 
+# $(call eco,LEVEL): slew, setup and hold repair on the routed database, in
+# three sessions. The route is tried again where the router stops on a pin
+# without access (DRT-1231), with that instance's nets freed.
+define eco
+$(call openroad,$(1),eco_extract,flow/eco.tcl,ECO_STEP=extract)
+$(call openroad,$(1),eco_repair,flow/eco.tcl,ECO_STEP=repair)
+@for try in 1 2 3 4 5 6; do \
+  echo "openroad $(1) eco_route, try $$try"; \
+  ECO_STEP=route FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit -log build/$(1)/logs/eco_route_$$try.log \
+    flow/eco.tcl > build/$(1)/logs/eco_route_$$try.out 2>&1 && exit 0; \
+  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$(1)/logs/eco_route_$$try.out | awk '{print $$3}' | sort -u); \
+  [ -n "$$pins" ] || { tail -20 build/$(1)/logs/eco_route_$$try.out; exit 1; }; \
+  echo "  no pin access at" $$pins; \
+  ECO_STEP=unblock ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
+    -log build/$(1)/logs/eco_unblock_$$try.log flow/eco.tcl > build/$(1)/logs/eco_unblock_$$try.out 2>&1 || \
+    { tail -20 build/$(1)/logs/eco_unblock_$$try.out; exit 1; }; \
+done; echo "eco route: pins still without access after six tries"; exit 1
+endef
+
 .PHONY: part-cts part-grt part-route part-eco part-final part-gds part-picture part-views part-signoff
 
 part-cts: $(PART)/cts.odb
@@ -26,23 +45,8 @@ $(PART)/grt.odb: $(PART)/cts.odb flow/grt.tcl $(PART_DEPS)
 $(PART)/route.odb: $(PART)/grt.odb flow/route.tcl $(PART_DEPS)
 	$(call openroad,evc_part,route,flow/route.tcl)
 
-# Slew, setup and hold repair on the routed database, in three sessions.
-# The route keeps the wires of untouched nets and is tried again where the
-# router stops on a pin without access (DRT-1231).
 $(PART)/eco.odb: $(PART)/route.odb flow/eco.tcl $(PART_DEPS)
-	$(call openroad,evc_part,eco_extract,flow/eco.tcl,ECO_STEP=extract)
-	$(call openroad,evc_part,eco_repair,flow/eco.tcl,ECO_STEP=repair)
-	@for try in 1 2 3 4 5 6; do \
-	  echo "openroad evc_part eco_route, try $$try"; \
-	  ECO_STEP=route FLOW_CONFIG=flow/evc_part_config.tcl openroad -no_init -exit -log $(PART)/logs/eco_route_$$try.log \
-	    flow/eco.tcl > $(PART)/logs/eco_route_$$try.out 2>&1 && exit 0; \
-	  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(PART)/logs/eco_route_$$try.out | awk '{print $$3}' | sort -u); \
-	  [ -n "$$pins" ] || { tail -20 $(PART)/logs/eco_route_$$try.out; exit 1; }; \
-	  echo "  no pin access at" $$pins; \
-	  ECO_STEP=unblock ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/evc_part_config.tcl openroad -no_init -exit \
-	    -log $(PART)/logs/eco_unblock_$$try.log flow/eco.tcl > $(PART)/logs/eco_unblock_$$try.out 2>&1 || \
-	    { tail -20 $(PART)/logs/eco_unblock_$$try.out; exit 1; }; \
-	done; echo "eco route: pins still without access after six tries"; exit 1
+	$(call eco,evc_part)
 
 $(PART)/final.odb: $(PART)/eco.odb flow/finish.tcl $(PART_DEPS)
 	$(call openroad,evc_part,finish,flow/finish.tcl)
