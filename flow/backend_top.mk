@@ -2,15 +2,16 @@
 
 TOP_THREADS ?= 6
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
-TOP_STAGES := $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/route.odb $(TOP)/final.odb $(TOP)/reports/final_clock.txt
+TOP_STAGES := $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb $(TOP)/reports/final_clock.txt
 
 $(TOP_STAGES): THREADS = $(TOP_THREADS)
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-picture top-bumps top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-picture top-bumps top-signoff
 
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/reports/final_clock.txt
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/final.png
@@ -24,7 +25,10 @@ $(TOP)/grt.odb: $(TOP)/cts.odb flow/evc_inter_grt.tcl flow/evc_inter_clock_repor
 $(TOP)/route.odb: $(TOP)/grt.odb flow/route.tcl $(TOP_DEPS)
 	$(call openroad,evc_inter,route,flow/route.tcl)
 
-$(TOP)/final.odb: $(TOP)/route.odb flow/finish.tcl $(TOP_DEPS)
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl $(TOP_DEPS)
+	$(call eco,evc_inter)
+
+$(TOP)/final.odb: $(TOP)/eco.odb flow/finish.tcl $(TOP_DEPS)
 	$(call openroad,evc_inter,finish,flow/finish.tcl)
 
 $(TOP)/reports/final_clock.txt: $(TOP)/final.odb flow/evc_inter_final_clock.tcl flow/evc_inter_clock_report.tcl

@@ -75,7 +75,12 @@ if {$step eq "extract"} {
   set_dont_use $hold_cells
   report_eco repair
 
-  # Legalize only the new and resized cells around the others
+  # Legalize only the new and resized cells around the others. At the top,
+  # new cells inside a stage's fence join it first.
+  if {[file exists flow/${design}_fences.tcl]} {
+    source flow/${design}_fences.tcl
+    fence_new_cells
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -164,6 +164,17 @@ set grt_hold_repair 1
 # Detailed route
 set drt_end_iteration 64
 
+# ECO on the routed database. The third layout's route read setup 53 ps
+# worse on extracted parasitics than global route had estimated, on the long
+# nets from reset_top_q to the clock gates at the north end, and hold
+# -16.4 ps at FF. Only the nets that the repair changes are routed again.
+set eco_slew_margin 15
+set eco_cap_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_keep_wires 1
+set finish_stage eco
+
 # Finish: plain fillers only, because decaps added after routing can
 # break spacing to the wires. The SLVT cells sit on their own implant, so
 # their rows take the SLVT fillers (DPL-0050 otherwise).
