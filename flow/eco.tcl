@@ -3,6 +3,7 @@ source flow/load.tcl
 source flow/report.tcl
 set step $::env(ECO_STEP)
 set eco_keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] ? $::env(ECO_KEEP_WIRES) : $eco_keep_wires}]
+if {![info exists eco_shift_hold]} { set eco_shift_hold 1 }
 
 proc report_eco {label} {
   set slew [sta::max_slew_violation_count]
@@ -65,13 +66,17 @@ if {$step eq "extract"} {
 
   # Scan shift: the chains' hold paths are timed only with scan_en free. Setup
   # is held at the functional margin, which is far inside the shift period.
-  unset_case_analysis [get_ports scan_en]
-  unset_case_analysis [get_ports scan_mode]
-  puts [format "eco shift hold WNS %6.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent
-  puts [format "eco shift hold WNS %6.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports scan_mode]
+  # At the top this repair resized cells on functional paths and left setup
+  # at -68.7 ps, so the top leaves it out (eco_shift_hold).
+  if {$eco_shift_hold} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    puts [format "eco shift hold WNS %6.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent
+    puts [format "eco shift hold WNS %6.1f ps after repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+  }
   set_dont_use $hold_cells
   report_eco repair
 

@@ -173,6 +173,7 @@ set eco_cap_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_keep_wires 1
+set eco_shift_hold 0
 set finish_stage eco
 
 # Finish: plain fillers only, because decaps added after routing can
