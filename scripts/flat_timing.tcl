@@ -205,6 +205,8 @@ if {$mode eq "func"} {
         set port [string range [get_full_name $hier] [string length $instance/] end]
         set direction [get_property $hier direction]
         lappend bits $port $direction
+        # job_ready is left unconnected at the top since the job bus is staged
+        if {[$hier net] eq "NULL"} continue
         set pins [[$hier net] connected_pin_iterator]
         while {[$pins has_next]} {
           set pin [$pins next]
