@@ -189,6 +189,56 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - not run
      - not recorded
      - *Top Level: Staged RTL to Global Route*
+   * - fifth layout, sign-off run (``make``, ``--record``)
+     - ``evc_part``
+     - GDS
+     - +26.8 (sign-off)
+     - 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - pass
+     - 8,184.8 (sign-off)
+     - *Partition Fifth Layout*
+   * - third layout, global route (fourth partition's views)
+     - ``evc_inter``
+     - global route
+     - +14.9
+     - 0
+     - +9.4
+     - 0
+     - not run
+     - 5,557.8
+     - *Top Level: Third Layout*
+   * - third layout, routed, before the ECO
+     - ``evc_inter``
+     - detailed route
+     - -38.6
+     - -175.8
+     - -16.4
+     - 0
+     - 0 (router)
+     - not recorded
+     - *Top Level: Third Layout*
+   * - third layout, after the ECO (fifth partition's views)
+     - ``evc_inter``
+     - GDS
+     - -17.3
+     - -61.6
+     - +0.3
+     - 0
+     - 0 (router)
+     - 5,564.4 (flow)
+     - *Top Level: Third Layout*
+   * - third flat timing (top third, partition fifth)
+     - both
+     - timing only
+     - -17.3 (top's own logic)
+     - see record
+     - -5.1 (top's own logic)
+     - n/a
+     - n/a
+     - n/a
+     - *Third Flat Timing*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

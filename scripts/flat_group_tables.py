@@ -27,7 +27,7 @@ CONTEXTS = [f"u_part_{index}" for index in range(8)]
 def read_rows(path):
     with open(path, newline="") as handle:
         lines = [line for line in handle if not line.startswith("#")]
-    return [row for row in csv.DictReader(lines) if row["status"] == "timed"]
+    return list(csv.DictReader(lines))
 
 
 def worst(rows, slack_key, outside_key, largest):
@@ -43,7 +43,12 @@ def table(rows, caption, slack_key, outside_key, budget_key, budget_label, large
     lines.append(f"     - {budget_label}")
     lines += [f"     - ``{context}``" for context in CONTEXTS]
     for group, label in GROUPS:
-        group_rows = [row for row in rows if row["group"] == group]
+        all_rows = [row for row in rows if row["group"] == group]
+        group_rows = [row for row in all_rows if row["status"] == "timed"]
+        if all_rows and all(row["status"] == "open" for row in all_rows):
+            lines.append(f"   * - {label}")
+            lines += ["     - open at the top"] + ["     -"] * len(CONTEXTS)
+            continue
         if not group_rows:
             sys.exit(f"FAIL flat group tables: no timed rows of group {group}")
         budgets = sorted({row[budget_key] for row in group_rows})

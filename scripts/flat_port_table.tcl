@@ -147,6 +147,11 @@ foreach context $contexts {
 
     if {$port eq "clk"} {
       lappend row - - - - - - - - clock
+    } elseif {$boundary eq "unconnected" && $direction eq "output"} {
+      # The staged job bus dispatches on buffer credits, so the top leaves
+      # the queue's not-full flag open
+      if {$port ne "job_ready"} { fail "$context $port is left open at the top" }
+      lappend row - - - - - - - - open
     } elseif {$boundary eq "unconnected"} {
       if {$port ni $unread} { fail "$context $port reaches nothing in the partition and is not listed as unread" }
       lappend row - - - - - - - - unread

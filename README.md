@@ -6,87 +6,88 @@ returns bi-predicted 10-bit 4:2:0 samples as 4x4 tiles in decode order. It is
 built in ASAP7 for a 1.0 GHz core clock as eight copies of one hardened
 prediction partition (`evc_part`) around a spine of top logic (`evc_inter`).
 
-![Partition evc_part, fourth layout](runs/img/evc_part_fourth_layout.png)
+<img src="runs/img/evc_inter_third_layout.png" width="420" alt="evc_inter, third layout">
 
-The partition's fourth layout, drawn from its final database: the eight
-window banks on the west, standard cells in grey, and the pins on the spine
-(east) edge by group.
+The assembled top, drawn from its final database (run *Top Level: Third
+Layout*): the eight partitions, the spine with its pipeline fences, the
+keep-out beside row 3, and the pins at the spine's ends.
 
-**Status: not signed off.** The partition's fourth layout gives SIGNOFF
-OPEN: 26 checks pass, setup, hold and slew among them, and two are open in
-`signoff/pending` (clock-pin slew at TT on one leaf, and two registers in
-the `rtl` check). The top's RTL was revised after the flat timing record
-(staged job bus, reset chain, AXI core-in-reset flag, short `fill_valid`
-path). That RTL passes both benches, coverage and mutants, and has been
-taken through the clock tree, but has no routed layout yet.
-The top's last layout is the second one, on the RTL before the revision.
+**Status.** The partition is signed off: its fifth layout gives SIGNOFF PASS
+with `--record` (28 checks pass). The top is not signed off. Its third
+layout, the first routed top on the staged RTL, misses setup by 17.3 ps at
+SS from `reset_top_q` into the clock gates of J1, J2 and S2 at the north
+end, and from `pred_ready` into the collector's entry registers (9.1 ps).
+Release 1.0 has not been made: no clean-clone `make signoff` has run on
+this RTL, and `signoff run --release` needs both levels signed off.
 
-**RTL:** frozen at commit 26c3559 and reopened for the top only at commits
-eaddd04 to 74713df, for the reasons in the record *Second Flat Timing*. The
-partition's RTL has not changed since the freeze.
+**RTL.** Frozen at commit 26c3559 and reopened for the reasons in the
+records *Second Flat Timing*, *Partition Fourth Layout* and *Top Level:
+Third Layout*. The last RTL changes are commits 99c06da (partition, run
+rows), 9830436 (top, handshake reset) and 222e703 (top, tile counter).
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the benches at commit 257c2c4
-(both levels' RTL as it stands). The partition's layout and sign-off
-figures come from run *Partition Fourth Layout* (flow at commit 087d169,
-sign-off with `--record` at f594089), built with `make` in the working
-checkout. The top's figures come from run *Top Level: Second Layout*
-(clean clone at b8bfa04, RTL before the revision) and flat timing from run
-*Second Flat Timing*. Records are in `runs/`, with the table in
-`runs/index.rst`. Power and IR drop rest on the SRAM's abstract model
-(3.5 mW each) and are estimates.
+Figures come from the working checkout at commit 2339885 (RTL and flow as at that commit) unless a row says otherwise. The
+partition's layout and sign-off come from run *Partition Fifth Layout*
+(built with `make` in the working checkout at 99c06da, sign-off with
+`--record` at 2339885). The top's come from run *Top Level: Third Layout*
+(layout stages in a worktree at 222e703, ECO and finish at 2339885, sign-off
+at 2339885 with the pending list emptied). Flat timing comes from run *Third Flat Timing*. Records are
+in `runs/`, with the table in `runs/index.rst`. Power and IR drop rest on
+the SRAM's abstract model (3.5 mW each) and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| partition throughput, refined bi 16x16 | at most 420 cycles per job | 399.6 | partition bench `workload` |
-| unit throughput, refined bi 16x16 | at most 64 cycles per job | 50.5 | top bench `workload` (revised RTL) |
+| partition throughput, refined bi 16x16 | at most 420 cycles per job | 399.6 | partition bench `workload`, sign-off of the fifth layout |
+| unit throughput, refined bi 16x16 | at most 64 cycles per job | 50.5 | top bench `workload`, sign-off of the third layout |
 | 8x8 bi units (no target) | reported | 17.0 cycles per 8x8 job | top bench `units8` |
-| fill latency, port to SRAM write in row 4 | at most 5 cycles | 5 | `scripts/check_fill_latency.sh` (revised RTL) |
-| partition cells | estimate 26,000, ceiling 52,000 | 42,834 after synthesis | partition fourth layout |
-| top cells | estimate 14,000, ceiling 28,000 | 18,673 after synthesis (revised RTL) | top synthesis at 74713df |
-| partition outline | at most 23,700 um2 | 23,669 um2 (181.872 x 130.140 um) | partition fourth layout |
-| setup and hold, routed partition | 0 at sign-off, SS and FF | setup +31.9 ps at SS, hold +7.8 ps at FF | partition fourth layout |
-| setup and hold, routed top | 0 at sign-off, SS and FF | setup -20.5 ps, hold -13.2 ps (RTL before the revision) | top second layout |
-| static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.63% (VDD) and 0.60% (VSS); top 1.74% and 1.40% | partition fourth, top second layout |
-| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.0 mW; unit 630.6 mW | partition fourth, top second layout |
-| sign-off, each level | SIGNOFF PASS | partition OPEN (26 pass; clocks and rtl open); top FAIL on its second layout | partition fourth, top second layout |
+| fill latency, port to SRAM write in row 4 | at most 5 cycles | 5 | `scripts/check_fill_latency.sh`, at 2339885 |
+| partition cells | estimate 26,000, ceiling 52,000 | 42,877 after synthesis | partition fifth layout |
+| top cells | estimate 14,000, ceiling 28,000 | 18,697 after synthesis | top third layout |
+| partition outline | at most 23,700 um2 | 23,669 um2 (181.872 x 130.140 um) | partition fifth layout |
+| setup and hold, partition | 0 at sign-off, SS and FF | setup +26.8 ps at SS, hold +8.9 ps at FF | partition fifth layout |
+| setup and hold, top | 0 at sign-off, SS and FF | setup -17.3 ps at SS (8 endpoints), hold passes at sign-off; flow reads hold +0.3 ps at FF | top third layout |
+| flat timing, 8 contexts | no negative slack | every partition port bit meets setup (+97.1 ps) and hold (+13.3 ps) in all 8 contexts; the top's own logic misses setup by 17.3 ps at SS and hold by 5.1 ps at FF (func; shift not finished) | *Third Flat Timing* |
+| static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.82% (VDD) and 0.56% (VSS); top 1.75% and 1.41%; sum 2.57% and 1.97% | partition fifth, top third layout |
+| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit not recorded at this stop | partition fifth, top third layout |
+| Vt mix | at most 25% SLVT | partition 3.0%, top 6.1% | `scripts/check_vt_mix.tcl` on the final netlists |
+| scan | every chain shifts | 4 partition chains, 36 at the top (with the partitions' 32) | `scripts/check_scan_shift.sh` on the final netlists |
+| sign-off, each level | SIGNOFF PASS | partition PASS; top FAIL (slack, electrical, clocks, macros, levels) | partition fifth, top third layout |
 
 ## What is closed and what is open
 
 Closed:
-- The partition's timing, slew, IR drop, DRC, LVS, equivalence, gate-level
-  simulation, coverage and mutants at sign-off, with its port budgets
-  derived once from the flat timing record (the table is in the
-  partition's functional constraints and in `doc/constraints.rst`). The
-  data inputs assume the 100 ps edge that the top must hold, and the
-  partition's views carry it as a `max_transition`.
-- The top's revised RTL passes every run of both benches, including the new
-  runs `early_job` (partition) and `reset_access` (top), the per-partition
-  job assertions and job counts, and the scan-pin assertions that back the
-  top's scan constraints. Each design-review row DR-18 to DR-20 names its
+- The partition (run *Partition Fifth Layout*): SIGNOFF PASS with `--record`,
+  its views written from that database one corner a session, and the own
+  checks on its netlist (Vt mix, scan shift, floorplan at placement and at
+  the final database).
+- The top's RTL revision (staged job bus, reset chain, AXI core-in-reset
+  flag, short `fill_valid` path, handshakes reset from the chain, tile
+  counter event near the port): both benches, coverage and mutants pass at
+  both levels in the sign-off runs, and each design-review row names its
   run.
-- Hand-off: `make handoff` builds and reads back every view of both levels,
-  and `make pictures` draws both layouts from their final databases
-  (checked on the third partition and second top layout).
+- The top's floorplan: fences that overlap nothing, the first reset register
+  above the `rst_n` pin, repair buffers kept in their fences; global route
+  with no overflow, and the route with no violation.
+- The own checks on both final netlists: fill latency 5 cycles, four-state
+  reset (4 runs), scan shift, Vt mix, floorplan at placement and final.
+- Hand-off: `make handoff` builds and reads back every view of both levels
+  (last run on the fourth partition and second top layout, not yet on these
+  databases), and `make pictures` drew both layouts committed here.
 
 Open (each with its figure in `signoff/pending`):
-- Partition: clock-pin slew 62.7 ps at TT on four pins of one full leaf
-  (limit 60), and `rtl`, where Yosys maps the half-sequencer's
-  `rows_left[1:0]` to flops with a synchronous set that the check finds
-  unmatched. No `--record` run has passed yet.
-- Top: no routed layout on the revised RTL (run *Top Level: Staged RTL to
-  Global Route*). With the partition's fourth-layout views the clock-tree
-  stage legalizes (setup -88.8 ps at SS, hold +4.7 ps at FF); global route
-  on those views has not run to the end. On views without the input limit
-  global route read setup -58.4 ps from `rst_n` into the port handshakes,
-  which still see `rst_n` without a register. The second layout's misses
-  (setup from `fill_valid`, hold from `pred_ready`, two slew pins) are not
-  yet shown fixed on a layout. `levels` and `record` stay open.
-- Flat timing after the rebudget, with the "after" per-bit table, needs the
-  top's layout on the revised RTL.
-- The project's own checks were last run on the third partition and second
-  top layout (all pass); they have not run on the fourth partition layout.
+- Top (run *Top Level: Third Layout*): setup -17.3 ps at SS from
+  `reset_top_q` into the clock-gate enables of J1, J2 and S2 at the north
+  end and from `pred_ready` into the collector's entry registers; port skew
+  66.7 ps at SS against 50 on two collector registers; 89 partition input
+  pins over the 100 ps transition at SS once routed. The top was routed with
+  the fourth partition's LEF, and the fifth differs in its obstructions and
+  in the places of nine scan pins, so `macros` and `levels` fail and the top
+  has to be placed and routed again on the fifth layout's views.
+- Flat timing misses where the top misses (the same paths); the per-bit
+  table after the rebudget is in `runs/flat_port_budget_third.csv`.
+- Release 1.0: the clean-clone `make signoff` at both levels, `signoff run
+  --release` at both levels and the release commit are not done.
 - The cell counts miss the estimates of 26,000 and 14,000 (`runs/hcols_trial.rst`
   gives the reasons); the sign-off size check passes.
 - Uni-predicted affine units with 4x4 subblocks are cut into 8x8 jobs and stay
