@@ -52,5 +52,6 @@ The per-bit table is ``runs/flat_port_budget_third.csv``, the group summary
 is ``runs/excerpts/flat_third_func.txt``, and the tables by port group and
 copy are in *Junagadh-MC Partition Constraints*, section After.
 
-Not done: the shift-mode runs at SS and FF had not finished at the time of
-this record, so the shift columns of flat timing are open.
+In shift mode the run at SS passes, and the run at FF misses hold by 5.1 ps
+on the same ``pred_ready`` path into ``pred_last``; setup has 6.5 ns to
+spare in the 7 ns shift period.

@@ -47,7 +47,7 @@ the SRAM's abstract model (3.5 mW each) and are estimates.
 | partition outline | at most 23,700 um2 | 23,669 um2 (181.872 x 130.140 um) | partition fifth layout |
 | setup and hold, partition | 0 at sign-off, SS and FF | setup +26.8 ps at SS, hold +8.9 ps at FF | partition fifth layout |
 | setup and hold, top | 0 at sign-off, SS and FF | setup -17.3 ps at SS (8 endpoints), hold passes at sign-off; flow reads hold +0.3 ps at FF | top third layout |
-| flat timing, 8 contexts | no negative slack | every partition port bit meets setup (+97.1 ps) and hold (+13.3 ps) in all 8 contexts; the top's own logic misses setup by 17.3 ps at SS and hold by 5.1 ps at FF (func; shift not finished) | *Third Flat Timing* |
+| flat timing, 8 contexts | no negative slack | every partition port bit meets setup (+97.1 ps) and hold (+13.3 ps) in all 8 contexts; the top's own logic misses setup by 17.3 ps at SS and hold by 5.1 ps at FF (func and shift) | *Third Flat Timing* |
 | static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.82% (VDD) and 0.56% (VSS); top 1.75% and 1.41%; sum 2.57% and 1.97% | partition fifth, top third layout |
 | power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit not recorded at this stop | partition fifth, top third layout |
 | Vt mix | at most 25% SLVT | partition 3.0%, top 6.1% | `scripts/check_vt_mix.tcl` on the final netlists |
