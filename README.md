@@ -49,10 +49,10 @@ the SRAM's abstract model (3.5 mW each) and are estimates.
 | setup and hold, top | 0 at sign-off, SS and FF | setup -17.3 ps at SS (8 endpoints), hold passes at sign-off; flow reads hold +0.3 ps at FF | top third layout |
 | flat timing, 8 contexts | no negative slack | every partition port bit meets setup (+97.1 ps) and hold (+13.3 ps) in all 8 contexts; the top's own logic misses setup by 17.3 ps at SS and hold by 5.1 ps at FF (func and shift) | *Third Flat Timing* |
 | static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.82% (VDD) and 0.56% (VSS); top 1.75% and 1.41%; sum 2.57% and 1.97% | partition fifth, top third layout |
-| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit not recorded at this stop | partition fifth, top third layout |
+| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit 634.5 mW | partition fifth, top third layout |
 | Vt mix | at most 25% SLVT | partition 3.0%, top 6.1% | `scripts/check_vt_mix.tcl` on the final netlists |
 | scan | every chain shifts | 4 partition chains, 36 at the top (with the partitions' 32) | `scripts/check_scan_shift.sh` on the final netlists |
-| sign-off, each level | SIGNOFF PASS | partition PASS; top FAIL (slack, electrical, clocks, macros, levels) | partition fifth, top third layout |
+| sign-off, each level | SIGNOFF PASS | partition PASS; top FAIL, 25 checks pass, DRC and levels among them (slack, electrical, clocks and macros fail) | partition fifth, top third layout |
 
 ## What is closed and what is open
 
@@ -82,8 +82,8 @@ Open (each with its figure in `signoff/pending`):
   66.7 ps at SS against 50 on two collector registers; 89 partition input
   pins over the 100 ps transition at SS once routed. The top was routed with
   the fourth partition's LEF, and the fifth differs in its obstructions and
-  in the places of nine scan pins, so `macros` and `levels` fail and the top
-  has to be placed and routed again on the fifth layout's views.
+  in the places of nine scan pins, so `macros` fails and the top has to be
+  placed and routed again on the fifth layout's views.
 - Flat timing misses where the top misses (the same paths); the per-bit
   table after the rebudget is in `runs/flat_port_budget_third.csv`.
 - Release 1.0: the clean-clone `make signoff` at both levels, `signoff run
