@@ -60,12 +60,13 @@ $(PART)/gpl.odb: $(PART)/pdn.odb flow/global_place.tcl flow/scan.tcl $(PART_DEPS
 $(PART)/place.odb: $(PART)/gpl.odb flow/place.tcl $(PART_DEPS)
 	$(call openroad,evc_part,place,flow/place.tcl)
 
-# Abstract of the placed partition: LEF, and one timing view per corner,
-# each written in a session that has only that corner
-$(PART)/evc_part.lef: $(PART)/place.odb flow/abstract.tcl
+# Abstract of the partition at its abstract stage (the final database, its
+# timing views on the final extraction): LEF, and one timing view per
+# corner, each written in a session that has only that corner
+$(PART)/evc_part.lef: $(PART)/final.odb flow/abstract.tcl
 	$(call openroad,evc_part,abstract_lef,flow/abstract.tcl,VIEW=lef)
 
-$(PART)/evc_part_%.lib: $(PART)/place.odb flow/abstract.tcl $(PART_DEPS)
+$(PART)/evc_part_%.lib: $(PART)/final.odb flow/abstract.tcl $(PART_DEPS)
 	$(call openroad,evc_part,abstract_$*,flow/abstract.tcl,VIEW=$*)
 
 # Top

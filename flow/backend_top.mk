@@ -1,6 +1,6 @@
 # Top back end: clock trees, routing, finish, GDS with the partition merged, sign-off
 
-TOP_THREADS ?= 6
+TOP_THREADS ?= 12
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_STAGES := $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb $(TOP)/reports/final_clock.txt
 

@@ -53,8 +53,9 @@ set fp_stage_regions {
 }
 set fp_stage_reach 12.0
 set fp_row_stage_height 12.0
-# Each row's reset register, by row, beside the row's reset pins, and the
-# first chain register above the rst_n pin. Left to the placer, that one
+# Each row's reset register, by row, beside the row's reset pins, the north
+# stages' register beside row 4's, and the first chain register above the
+# rst_n pin. Left to the placer, that one
 # went 466 um north, next to the handshakes that it also drives, and rst_n
 # reached it with 2.4 ps to spare at the clock tree.
 set fp_reset_south_inset 3.0
@@ -64,6 +65,7 @@ set fp_reset_registers {
   2 {^reset_row2_q}
   3 {^reset_row3_q}
   4 {^reset_row4_q}
+  north {^reset_north_q}
 }
 set fp_pins_south {
   desc_valid desc_ready desc_data[0:127]
@@ -131,11 +133,15 @@ set cts_balance_stages 60
 # Delay of one such buffer in front of a branch of the register tree at SS,
 # driving that branch's buffer alone
 set cts_branch_step 15.0
-# Registers this near the north edge may be balanced this much later than
-# the rest. A lead of 40 ps left them 75 ps after the mean arrival, since
-# the rest spread below their branch's latest register, so none is given.
+# Registers this near the north edge are balanced this much later than the
+# rest (earlier where negative). A lead of 40 ps left them 75 ps after the
+# mean arrival, since the rest spread below their branch's latest register.
+# With none, the third layout's routed tree read the north edge 21 ps later
+# against the mean than the clock tree's estimates did (mean +2.9 to
+# +24.2 ps, latest +39.4 to +66.7 ps at SS, against the port window of
+# 50 ps), so the rest are now balanced 25 ps after the north edge.
 set cts_north_reach 40.0
-set cts_north_lead 0.0
+set cts_north_lead -25.0
 set cts_setup_margin 10
 set cts_hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -175,7 +175,8 @@ foreach {row pattern} $fp_reset_registers {
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {[[$block getCoreArea] yMin] + round($fp_reset_south_inset * $dbu)}]
   } else {
-    set y [expr {round([row_bottom $row] * $dbu) + $reset_pin_y}]
+    # The north stages' register shares row 4's place and steps east past it
+    set y [expr {round([row_bottom [expr {$row eq "north" ? 4 : $row}]] * $dbu) + $reset_pin_y}]
     set x_east [expr {$y > $ky1 && $y < $ky2 ? $keepout_x1 : $spine_east}]
     set x [expr {round(($spine_west + $x_east) / 2 * $dbu)}]
   }

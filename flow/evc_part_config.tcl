@@ -28,7 +28,14 @@ set fp_spine_edge right
 set fp_middle_band 30.0
 set fp_sram_channel 8.0
 set fp_sram_halo 1.08
-set fp_pins_middle {clk rst_n cfg_* stat_* scan_* buf_free}
+# The middle group is written out bit by bit in the order of the fifth
+# layout, which the pin script took from the ports' addresses in memory
+# before it sorted by name, so that a rebuild places the signed-off pins
+set fp_pins_middle {
+  clk rst_n cfg_et_en stat_et stat_busy
+  scan_out[0] scan_mode scan_out[2] scan_out[3] scan_in[1] scan_in[3] scan_in[0] scan_out[1] scan_in[2] scan_en
+  buf_free
+}
 set fp_pins_upper {fill_valid fill_last fill_data[0:255] job_valid job_ready job_data[0:305]}
 set fp_pins_lower {tile_valid tile_ready tile_last tile_data[0:159] fill_data[256:511]}
 set fp_pin_layers {M4 M6}

@@ -48,8 +48,12 @@ proc port_names {patterns} {
   foreach pattern $patterns {
     if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> bus low high]} {
       for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$bus\[$bit\]" }
+    } elseif {![regexp {[*?]} $pattern]} {
+      lappend names $pattern
     } else {
-      foreach port [lsort -dictionary [get_ports $pattern]] { lappend names [get_full_name $port] }
+      # By name: the port objects themselves sort by their addresses, which
+      # change from one session to the next
+      lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
     }
   }
   return $names

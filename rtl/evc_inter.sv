@@ -44,14 +44,17 @@ module evc_inter (
 
   // core reset chain
   // rst_n passes two registers on its way to every flip-flop of the unit: reset_south_q beside the pin, then
-  // reset_top_q for the top's own logic and one register beside the partition pins of each row. The whole unit
+  // reset_top_q for the top's own logic at the south and middle of the spine, reset_north_q for its stages north
+  // of row 3 (J1, J2, S2, the collector and its row 3 and row 4 stages), and one register beside the partition
+  // pins of each row. The whole unit
   // therefore enters and leaves reset on the same edge. The port handshakes drop from the first edge that samples
   // rst_n low (reset_south_q), so no port takes a transfer once the reset has been sampled, and they rise only after
   // the chain has released the logic. They take rst_n from the register and not from the pin: straight from the pin,
   // rst_n ran across the die into the ready outputs and core_up and missed setup by 58 ps at SS.
-  // Each chain register carries keep so that synthesis does not merge the five copies, which are placed apart.
+  // Each chain register carries keep so that synthesis does not merge the six copies, which are placed apart.
   logic reset_south_q;
   logic reset_top_q;
+  logic reset_north_q;
   logic reset_row1_q;
   logic reset_row2_q;
   logic reset_row3_q;
@@ -64,6 +67,13 @@ module evc_inter (
 
   (* keep *) always_ff @(posedge clk) begin
     reset_top_q <= reset_south_q;
+  end
+
+  // From one register, the reset ran the length of the spine into the clock-gate enables of J1, J2 and S2 and
+  // missed setup by 17.3 ps at SS (Top Level: Third Layout); the north stages take their own copy, placed beside
+  // row 4's reset pins.
+  (* keep *) always_ff @(posedge clk) begin
+    reset_north_q <= reset_south_q;
   end
 
   (* keep *) always_ff @(posedge clk) begin
@@ -318,7 +328,7 @@ module evc_inter (
     .TARGETS (6)
   ) u_job_j1 (
     .clk       (clk),
-    .rst_n     (reset_top_q),
+    .rst_n     (reset_north_q),
     .scan_en   (scan_en),
     .data_in   (job_j0_data),
     .valid_in  (job_j0_valid[7:2]),
@@ -330,7 +340,7 @@ module evc_inter (
     .TARGETS (2)
   ) u_job_j2 (
     .clk       (clk),
-    .rst_n     (reset_top_q),
+    .rst_n     (reset_north_q),
     .scan_en   (scan_en),
     .data_in   (job_j1_data),
     .valid_in  (job_j1_valid[5:4]),
@@ -390,7 +400,7 @@ module evc_inter (
     .TARGETS (2)
   ) u_spine_s2 (
     .clk           (clk),
-    .rst_n         (reset_top_q),
+    .rst_n         (reset_north_q),
     .scan_en       (scan_en),
     .load          (spine_s1_valid[5:4] != 2'd0),
     .data_in       (spine_s1_data),
@@ -460,7 +470,7 @@ module evc_inter (
 
   evc_inter_collect_row u_collect_row3 (
     .clk            (clk),
-    .rst_n          (reset_top_q),
+    .rst_n          (reset_north_q),
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .go             (collect_go),
@@ -481,7 +491,7 @@ module evc_inter (
 
   evc_inter_collect_row u_collect_row4 (
     .clk            (clk),
-    .rst_n          (reset_top_q),
+    .rst_n          (reset_north_q),
     .port_rst_n     (port_rst_n),
     .scan_en        (scan_en),
     .go             (collect_go),
@@ -502,7 +512,7 @@ module evc_inter (
 
   evc_inter_collect u_collect (
     .clk             (clk),
-    .rst_n           (reset_top_q),
+    .rst_n           (reset_north_q),
     .port_rst_n      (port_rst_n),
     .scan_en         (scan_en),
     .order_empty     (order_empty),

@@ -39,6 +39,7 @@ module evc_inter_collect (
   logic         valid_q;
   logic         arrive_last;
   logic [2:0]   entry_write;
+  logic [1:0]   entry_take;
   logic [2:0]   entry_load;
   logic [2:0]   entry_clk;
   logic [2:0]   entry_last_q;
@@ -85,6 +86,14 @@ module evc_inter_collect (
     end
   end
 
+  // Which source an entry takes when it loads. An entry beyond the count after the edge holds no tile, so the
+  // choice only matters where the entry stays valid, and there it does not depend on pop: entry 0 takes the
+  // arriving tile when at most one tile is queued, entry 1 when one or two are. pred_ready thus reaches only the
+  // clock-gate enables and a few control flip-flops, not the select of 320 data flip-flops, which missed setup
+  // by 9.1 ps at SS (Top Level: Third Layout).
+  assign entry_take[0] = arrive && (count_q <= 2'd1);
+  assign entry_take[1] = arrive && ((count_q == 2'd1) || (count_q == 2'd2));
+
   assign entry_load[0] = entry_write[0] || pop;
   assign entry_load[1] = entry_write[1] || pop;
   assign entry_load[2] = entry_write[2];
@@ -111,11 +120,11 @@ module evc_inter_collect (
   );
 
   always_ff @(posedge entry_clk[0]) begin
-    entry0_data_q <= entry_write[0] ? stage_data : entry1_data_q;
+    entry0_data_q <= entry_take[0] ? stage_data : entry1_data_q;
   end
 
   always_ff @(posedge entry_clk[1]) begin
-    entry1_data_q <= entry_write[1] ? stage_data : entry2_data_q;
+    entry1_data_q <= entry_take[1] ? stage_data : entry2_data_q;
   end
 
   always_ff @(posedge entry_clk[2]) begin
