@@ -2,10 +2,10 @@
 Design Review
 =============
 
-Before design work the architecture was given, with the statement of work,
-to reviewers who had no part in it. They worked concrete cases through it and
-reported each fault together with the case that shows it. Every finding is
-kept below with its fix and the testbench run or flow run that covers it.
+The design review of the architecture, held before design work against the
+statement of work, worked concrete cases through the plan and gives each
+fault together with the case that shows it. Every finding is kept below with
+its fix and the testbench run or flow run that covers it.
 Partition and top runs are the runs of the partition and top testbenches.
 
 .. list-table::
@@ -243,9 +243,9 @@ one register at the south end to all eight partitions, misses setup into rows
 3 and 4 by up to 175.6 ps, and that ``rst_n`` into row 1 is over its outside
 budget. The job bus was therefore staged like the fill spine (J0, J1 and J2),
 dispatch now relies on the two buffer credits alone, and ``rst_n`` reaches
-every flip-flop through a chain of two registers. This revision was given,
-with the statement of work and the whole plan, to a reviewer who had no part
-in it.
+every flip-flop through a chain of two registers. The failing cases below
+were found in this revision, each with its fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1

@@ -658,7 +658,13 @@ The collector takes one job at a time, from the partition at the head of the
 order queue, and the job ends when its last tile leaves the row-4 stage.
 Tiles land in a three-entry queue in front of the prediction port. The row
 stages move only when a tile that they take is sure to find room, so
-back-pressure on ``pred_ready`` never loses a tile. The latencies through the
+back-pressure on ``pred_ready`` never loses a tile. ``pred_ready`` reaches
+only the queue's clock-gate enables and its few control flip-flops: which
+source an entry loads (the arriving tile or the next entry) follows from the
+count alone, because an entry whose choice would depend on ``pred_ready``
+holds no tile after the edge. As a select of the 320 data flip-flops,
+``pred_ready`` missed setup by 9.1 ps at SS (run *Top Level: Third
+Layout*). The latencies through the
 top are given in the *Junagadh-MC Interface Specification*, section
 Latencies.
 
@@ -867,10 +873,14 @@ Reset chain
 ``rst_n`` reaches every flip-flop of the unit through two registers in
 series. The first, ``reset_south_q``, sits beside the pin at the south end of
 the spine. It feeds one register beside the partition pins of each row, which
-drives the ``rst_n`` pins of both partitions of that row, and ``reset_top_q``,
-which drives the top's own logic. No net has to cross the whole spine to
-eight partitions and the top's logic in one cycle, and every flip-flop of the
-unit enters and leaves reset on the same edge.
+drives the ``rst_n`` pins of both partitions of that row, ``reset_top_q``,
+which drives the top's own logic in the south and middle of the spine, and
+``reset_north_q``, which drives the top's stages north of row 3. No net has
+to cross the whole spine to eight partitions and the top's logic in one
+cycle, and every flip-flop of the unit enters and leaves reset on the same
+edge. From ``reset_top_q`` alone, the reset ran the length of the spine into
+the clock-gate enables of J1, J2 and S2 and missed setup by 17.3 ps at SS
+(run *Top Level: Third Layout*), hence the north register.
 
 .. list-table::
    :header-rows: 1
@@ -880,7 +890,7 @@ unit enters and leaves reset on the same edge.
      - drives
    * - ``reset_south_q``
      - south end, beside the ``rst_n`` pin
-     - the five registers below, and the port handshakes together with
+     - the six registers below, and the port handshakes together with
        ``reset_top_q``
    * - ``reset_row1_q``
      - beside the pins of row 1
@@ -894,10 +904,15 @@ unit enters and leaves reset on the same edge.
    * - ``reset_row4_q``
      - beside the pins of row 4
      - ``u_part_6`` and ``u_part_7``
+   * - ``reset_north_q``
+     - beside the pins of row 4, next to ``reset_row4_q``
+     - the job stages J1 and J2, the spine stage S2, the collector and its
+       row 3 and row 4 stages
    * - ``reset_top_q``
-     - spine
-     - every ``clk``-domain register of the top, the job bus and fill
-       stages included, and the port handshakes together with
+     - spine, placed freely
+     - every other ``clk``-domain register of the top (intake, expander,
+       dispatcher, J0, S0, S1, the order queue, the collector's row 1 and
+       row 2 stages, the registers), and the port handshakes together with
        ``reset_south_q``
 
 With edge e the first rising edge of ``clk`` at which ``rst_n`` is sampled
@@ -927,7 +942,7 @@ The release counts in the same way. With edge 0 the first edge at which
    * - 0
      - ``reset_south_q`` rises
    * - 1
-     - ``reset_top_q`` and the four row registers rise, the last edge at
+     - ``reset_top_q``, ``reset_north_q`` and the four row registers rise, the last edge at
        which any flip-flop of the unit is held in reset
    * - 2
      - every flip-flop of the unit runs, the core-in-reset flag of the AXI
