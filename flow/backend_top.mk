@@ -25,7 +25,7 @@ $(TOP)/grt.odb: $(TOP)/cts.odb flow/evc_inter_grt.tcl flow/evc_inter_clock_repor
 $(TOP)/route.odb: $(TOP)/grt.odb flow/route.tcl $(TOP_DEPS)
 	$(call openroad,evc_inter,route,flow/route.tcl)
 
-$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl $(TOP_DEPS)
+$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_scan_hold.tcl $(TOP_DEPS)
 	$(call eco,evc_inter)
 
 $(TOP)/final.odb: $(TOP)/eco.odb flow/finish.tcl $(TOP_DEPS)

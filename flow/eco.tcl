@@ -77,6 +77,11 @@ if {$step eq "extract"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
   }
+  # Shift-mode hold at the SI pins alone, where a level sets a margin for it
+  if {[info exists eco_scan_hold_margin]} {
+    source flow/eco_scan_hold.tcl
+    repair_scan_hold $eco_scan_hold_margin $eco_scan_hold_cell 4
+  }
   set_dont_use $hold_cells
   report_eco repair
 
