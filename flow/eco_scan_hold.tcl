@@ -23,7 +23,8 @@ proc repair_scan_hold {margin cell rounds} {
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -buffer_name scan_hold -net_name scan_hold_net
       incr added
     }
-    estimate_parasitics -placement
+    # the repair estimates the changed nets; estimating every net here would
+    # replace the extracted parasitics of the whole block, the clock tree too
   }
   set_case_analysis 0 [get_ports $case_ports]
   if {[info exists case_pins]} { set_case_analysis 0 [get_pins $case_pins] }

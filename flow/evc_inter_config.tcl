@@ -184,7 +184,7 @@ set eco_shift_hold 0
 # hold at FF (spine_s2_data[478] into spine_s2_valid[0]/SI, no cell between
 # them), which the functional repair does not time. The SI pins under this
 # margin in shift mode get delay cells of their own.
-set eco_scan_hold_margin 15
+set eco_scan_hold_margin 12
 set eco_scan_hold_cell HB1xp67_ASAP7_75t_L
 set finish_stage eco
 
