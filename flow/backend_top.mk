@@ -2,16 +2,17 @@
 
 TOP_THREADS ?= 12
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
-TOP_STAGES := $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/final.odb $(TOP)/reports/final_clock.txt
+TOP_STAGES := $(TOP)/cts.odb $(TOP)/grt.odb $(TOP)/route.odb $(TOP)/eco.odb $(TOP)/eco_fix.odb $(TOP)/final.odb $(TOP)/reports/final_clock.txt
 
 $(TOP_STAGES): THREADS = $(TOP_THREADS)
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-picture top-bumps top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-eco-fix top-final top-gds top-picture top-bumps top-signoff
 
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
+top-eco-fix: $(TOP)/eco_fix.odb
 top-final: $(TOP)/final.odb $(TOP)/reports/final_clock.txt
 top-gds: $(TOP)/final.gds
 top-picture: $(TOP)/final.png
@@ -28,7 +29,12 @@ $(TOP)/route.odb: $(TOP)/grt.odb flow/route.tcl $(TOP_DEPS)
 $(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/eco_scan_hold.tcl $(TOP_DEPS)
 	$(call eco,evc_inter)
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/finish.tcl $(TOP_DEPS)
+# A second round on the first round's routed database, for what that
+# round's route left
+$(TOP)/eco_fix.odb: $(TOP)/eco.odb flow/eco.tcl flow/eco_scan_hold.tcl $(TOP_DEPS)
+	$(call eco,evc_inter,eco,eco_fix)
+
+$(TOP)/final.odb: $(TOP)/eco_fix.odb flow/finish.tcl $(TOP_DEPS)
 	$(call openroad,evc_inter,finish,flow/finish.tcl)
 
 $(TOP)/reports/final_clock.txt: $(TOP)/final.odb flow/evc_inter_final_clock.tcl flow/evc_inter_clock_report.tcl

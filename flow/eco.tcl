@@ -4,6 +4,11 @@ source flow/report.tcl
 set step $::env(ECO_STEP)
 set eco_keep_wires [expr {[info exists ::env(ECO_KEEP_WIRES)] ? $::env(ECO_KEEP_WIRES) : $eco_keep_wires}]
 if {![info exists eco_shift_hold]} { set eco_shift_hold 1 }
+# A round reads the database of ECO_SOURCE (the routed one by default) and
+# writes its own, named ECO_NAME: a later round repairs what the first
+# round's route left
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 
 proc report_eco {label} {
   set slew [sta::max_slew_violation_count]
@@ -28,15 +33,15 @@ proc read_extracted {spef} {
 # whole block as 650,000 violations, so the repair starts from a database
 # that was never extracted.
 if {$step eq "extract"} {
-  read_db $out_dir/route.odb
+  read_db $out_dir/$eco_source.odb
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/eco_before.spef
+  write_spef $out_dir/${eco_name}_before.spef
 
 } elseif {$step eq "repair"} {
-  read_db $out_dir/route.odb
+  read_db $out_dir/$eco_source.odb
   set block [ord::get_db_block]
-  read_extracted $out_dir/eco_before.spef
+  read_extracted $out_dir/${eco_name}_before.spef
   report_eco before
 
   set placed {}
@@ -52,7 +57,7 @@ if {$step eq "extract"} {
   # keep their extracted values. Estimates on global routes stopped the
   # fourth layout's repair on a net whose guides missed a pin (RSZ-0074).
   estimate_parasitics -placement
-  foreach corner $corners { read_spef -corner $corner $out_dir/eco_before.spef }
+  foreach corner $corners { read_spef -corner $corner $out_dir/${eco_name}_before.spef }
 
   # Slew and capacitance first: the long nets from the fill and job input
   # buffers and to the output port buffers are resized or split here
@@ -154,7 +159,7 @@ if {$step eq "extract"} {
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire]; incr destroyed }
     }
     puts "eco: wires of $destroyed touched nets removed"
-    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_eco.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_$eco_name.rpt
   } else {
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -163,15 +168,15 @@ if {$step eq "extract"} {
     # the routes that the repair was judged on. Fresh guides moved setup by
     # 25 ps in the third layout. Overflow that the new cells leave at the
     # pin edge (GRT-0116) is left to the detailed router.
-    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_eco.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_$eco_name.rpt
   }
   global_connect
 
-  write_db $out_dir/eco_repair.odb
+  write_db $out_dir/${eco_name}_repair.odb
 
 } elseif {$step eq "unblock"} {
   # Pins that the router found without access, as INSTANCE/PIN
-  read_db $out_dir/eco_repair.odb
+  read_db $out_dir/${eco_name}_repair.odb
   set block [ord::get_db_block]
   set freed 0
   foreach pin [split $::env(ECO_BLOCKED_PINS) "\n "] {
@@ -186,21 +191,21 @@ if {$step eq "extract"} {
     }
   }
   puts "eco: wires of $freed nets at blocked pins removed"
-  write_db $out_dir/eco_repair.odb
+  write_db $out_dir/${eco_name}_repair.odb
 
 } elseif {$step eq "route"} {
   # Detailed route
-  read_db $out_dir/eco_repair.odb
-  detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $drt_end_iteration \
+  read_db $out_dir/${eco_name}_repair.odb
+  detailed_route -output_drc $out_dir/reports/${eco_name}_drc.rpt -droute_end_iter $drt_end_iteration \
     -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed]} { error "unrouted nets remain" }
-  write_db $out_dir/eco.odb
+  write_db $out_dir/$eco_name.odb
 
   # Extracted again, for the stage report
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/eco.spef
-  read_extracted $out_dir/eco.spef
+  write_spef $out_dir/$eco_name.spef
+  read_extracted $out_dir/$eco_name.spef
   report_eco after
-  report_stage eco
+  report_stage $eco_name
 }

@@ -186,7 +186,10 @@ set eco_shift_hold 0
 # margin in shift mode get delay cells of their own.
 set eco_scan_hold_margin 12
 set eco_scan_hold_cell HB1xp67_ASAP7_75t_L
-set finish_stage eco
+# The fourth layout's first round left desc_valid into desc_ready 0.1 ps
+# short of setup at SS once routed (+10.2 ps on the round's estimates), so
+# a second round repairs on the first round's extracted route
+set finish_stage eco_fix
 
 # Finish: plain fillers only, because decaps added after routing can
 # break spacing to the wires. The SLVT cells sit on their own implant, so
