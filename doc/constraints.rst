@@ -468,21 +468,24 @@ of the same path against the budget of the time. The whole per-bit table is
 After
 -----
 
-From run *Third Flat Timing*: the top's third layout after its ECO with the
-partition's fifth layout, which was hardened with the budgets above, in all
-eight contexts (``func``, setup at SS, hold at FF). The whole per-bit table is
-``runs/flat_port_budget_third.csv``, and both tables below are written from
-it by ``scripts/flat_group_tables.py``, which also reproduces the tables
-before the rebudget from ``runs/flat_port_budget_second.csv``.
+From run *Fourth Flat Timing*: the top's fourth layout, the delivered one,
+with the partition's fifth layout, which was hardened with the budgets
+above, in all eight contexts (``func``, setup at SS, hold at FF). The whole
+per-bit table is ``runs/flat_port_budget_fourth.csv``, and both tables below
+are written from it by ``scripts/flat_group_tables.py``, which also
+reproduces the tables before the rebudget from
+``runs/flat_port_budget_second.csv``. Run *Third Flat Timing* gave the same
+kind of table for the top's third layout (``runs/flat_port_budget_third.csv``).
 
-Every partition port bit meets setup and hold in every copy. The outside
-share stays within its budget everywhere except one ``fill_data`` bit of
-``u_part_4`` (514 ps against 500, with 235.1 ps of slack, since the
-partition's side is fast). A few ``tile_*`` outputs of ``u_part_4`` and
-``u_part_6`` use less than the 0 ps outside minimum at FF (down to -6.2 ps)
-and still hold by 28.5 ps or more, because the top's capture registers add
-their own delay. The only misses of this run are in the top's own logic
-(setup -17.3 ps at SS, hold -5.1 ps at FF), and are in that record.
+Every partition port bit meets setup and hold in every copy, the closest
+being ``tile_valid`` of ``u_part_5`` at SS (+21.5 ps) and ``fill_data[220]``
+of ``u_part_3`` at FF (+12.3 ps). The outside share stays within its budget
+everywhere except that same ``tile_valid`` bit (636.3 ps against 620), whose
+partition side is fast enough to leave the slack above. One ``tile_last``
+output of ``u_part_4`` uses less than the 0 ps outside minimum at FF
+(-4.8 ps) and still holds by 89.3 ps, because the top's capture register
+adds its own delay. The top's own logic meets setup and hold in both modes
+(run *Fourth Flat Timing*).
 
 .. list-table:: After: worst setup slack at SS, and the largest outside share used in parentheses (ps)
    :header-rows: 1
@@ -499,34 +502,34 @@ their own delay. The only misses of this run are in the top's own logic
      - ``u_part_7``
    * - ``fill_*`` in
      - 500
-     - 301.1 (422)
-     - 323.4 (413)
-     - 342.9 (414)
-     - 356.1 (401)
-     - 235.1 (514)
-     - 289.8 (443)
-     - 368.7 (372)
-     - 398.1 (368)
+     - 342.9 (379)
+     - 355.4 (375)
+     - 292.8 (463)
+     - 314.9 (439)
+     - 250.4 (482)
+     - 251.4 (473)
+     - 366.3 (366)
+     - 389.9 (341)
    * - ``cfg_*`` in
      - 500
-     - 431.1 (332)
-     - 438.8 (323)
-     - 515.5 (243)
-     - 540.4 (217)
-     - 465.1 (293)
-     - 528.2 (230)
-     - 441.3 (319)
-     - 470.2 (291)
+     - 484.8 (281)
+     - 492.2 (272)
+     - 528.3 (226)
+     - 552.3 (201)
+     - 478.8 (278)
+     - 496.4 (255)
+     - 507.7 (255)
+     - 521.5 (238)
    * - ``job_valid``, ``job_data`` in
      - 550
-     - 407.8 (303)
-     - 382.7 (283)
-     - 307.6 (300)
-     - 343.7 (250)
-     - 253.2 (423)
-     - 331.8 (366)
-     - 294.7 (350)
-     - 270.5 (353)
+     - 287.5 (416)
+     - 315.8 (421)
+     - 281.4 (330)
+     - 355.2 (320)
+     - 303.6 (431)
+     - 311.7 (385)
+     - 338.5 (397)
+     - 353.2 (378)
    * - ``job_ready`` out
      - open at the top
      -
@@ -539,54 +542,54 @@ their own delay. The only misses of this run are in the top's own logic
      -
    * - ``buf_free`` out
      - 650
-     - 639.3 (62)
-     - 679.0 (19)
-     - 585.3 (100)
-     - 557.4 (137)
-     - 634.0 (78)
-     - 601.1 (62)
-     - 583.2 (107)
-     - 533.4 (155)
+     - 691.6 (5)
+     - 692.1 (8)
+     - 617.8 (84)
+     - 619.4 (62)
+     - 686.2 (6)
+     - 557.7 (133)
+     - 458.4 (241)
+     - 368.9 (323)
    * - ``stat_*`` out
      - 650
-     - 696.3 (-21)
-     - 661.6 (18)
-     - 559.1 (99)
-     - 592.9 (69)
-     - 509.6 (168)
-     - 623.5 (69)
-     - 392.4 (287)
-     - 319.0 (355)
+     - 676.4 (3)
+     - 556.4 (126)
+     - 555.9 (124)
+     - 554.0 (104)
+     - 621.1 (29)
+     - 507.4 (148)
+     - 354.5 (321)
+     - 341.8 (328)
    * - ``tile_*`` out
      - 450, 620
-     - 330.5 (320)
-     - 359.4 (300)
-     - 97.1 (564)
-     - 146.5 (506)
-     - 136.0 (526)
-     - 148.2 (511)
-     - 188.9 (470)
-     - 158.5 (499)
+     - 365.4 (281)
+     - 345.3 (306)
+     - 170.6 (490)
+     - 131.9 (516)
+     - 111.6 (551)
+     - 21.5 (636)
+     - 132.0 (527)
+     - 142.7 (513)
    * - ``tile_ready`` in
      - 450
-     - 267.1 (244)
-     - 217.0 (294)
-     - 330.9 (175)
-     - 352.9 (152)
-     - 255.9 (254)
-     - 278.0 (228)
-     - 197.6 (308)
-     - 232.4 (272)
+     - 189.1 (322)
+     - 236.5 (276)
+     - 230.1 (279)
+     - 346.3 (163)
+     - 235.9 (280)
+     - 298.6 (212)
+     - 317.3 (191)
+     - 303.6 (202)
    * - ``rst_n`` in
      - 500
-     - 313.4 (196)
-     - 321.2 (187)
-     - 376.1 (129)
-     - 399.9 (104)
-     - 279.8 (226)
-     - 298.7 (204)
-     - 344.0 (158)
-     - 359.1 (142)
+     - 293.0 (214)
+     - 304.1 (202)
+     - 367.4 (137)
+     - 391.4 (112)
+     - 425.6 (79)
+     - 439.2 (59)
+     - 363.3 (139)
+     - 380.5 (120)
 
 .. list-table:: After: worst hold slack at FF, and the smallest outside share in parentheses (ps)
    :header-rows: 1
@@ -603,34 +606,34 @@ their own delay. The only misses of this run are in the top's own logic
      - ``u_part_7``
    * - ``fill_*`` in
      - 20
-     - 61.2 (68)
-     - 38.6 (56)
-     - 44.0 (59)
-     - 13.3 (35)
-     - 69.2 (87)
-     - 34.7 (54)
-     - 45.7 (66)
-     - 21.3 (48)
+     - 59.1 (69)
+     - 23.6 (44)
+     - 37.9 (48)
+     - 12.3 (26)
+     - 47.2 (70)
+     - 22.5 (47)
+     - 43.2 (61)
+     - 25.8 (42)
    * - ``cfg_*`` in
      - 20
-     - 144.3 (146)
-     - 136.3 (141)
-     - 111.6 (117)
-     - 85.8 (93)
-     - 136.9 (138)
-     - 93.4 (98)
-     - 158.7 (166)
-     - 134.9 (144)
+     - 121.3 (125)
+     - 113.3 (117)
+     - 101.0 (102)
+     - 76.1 (81)
+     - 120.8 (123)
+     - 102.4 (108)
+     - 110.7 (118)
+     - 94.8 (104)
    * - ``job_valid``, ``job_data`` in
      - 0
-     - 71.6 (56)
-     - 75.9 (67)
-     - 81.5 (79)
-     - 64.5 (49)
-     - 124.8 (105)
-     - 91.6 (75)
-     - 109.0 (99)
-     - 94.4 (82)
+     - 59.1 (48)
+     - 47.5 (36)
+     - 81.8 (64)
+     - 55.7 (45)
+     - 104.9 (92)
+     - 81.1 (71)
+     - 100.9 (92)
+     - 91.7 (79)
    * - ``job_ready`` out
      - open at the top
      -
@@ -643,52 +646,51 @@ their own delay. The only misses of this run are in the top's own logic
      -
    * - ``buf_free`` out
      - 0
-     - 60.1 (42)
-     - 36.1 (20)
-     - 96.6 (81)
-     - 107.5 (94)
-     - 42.3 (27)
-     - 89.8 (70)
-     - 72.3 (58)
-     - 75.8 (62)
+     - 31.0 (14)
+     - 37.4 (22)
+     - 67.6 (53)
+     - 77.8 (62)
+     - 21.1 (3)
+     - 91.4 (78)
+     - 139.0 (128)
+     - 201.8 (190)
    * - ``stat_*`` out
      - 0
-     - 21.1 (-5)
-     - 43.5 (13)
-     - 79.3 (57)
-     - 76.5 (55)
-     - 32.9 (11)
-     - 18.9 (0)
-     - 81.0 (62)
-     - 229.8 (206)
+     - 27.4 (4)
+     - 60.6 (30)
+     - 25.7 (5)
+     - 66.6 (46)
+     - 34.4 (1)
+     - 53.2 (31)
+     - 116.0 (97)
+     - 158.0 (139)
    * - ``tile_*`` out
      - 0
-     - 48.2 (0)
-     - 53.6 (12)
-     - 54.6 (17)
-     - 69.1 (38)
-     - 32.8 (-6)
-     - 56.4 (21)
-     - 28.5 (-6)
-     - 39.0 (8)
+     - 56.9 (11)
+     - 55.1 (18)
+     - 58.6 (24)
+     - 80.3 (49)
+     - 61.2 (-5)
+     - 80.5 (26)
+     - 52.0 (18)
+     - 63.2 (33)
    * - ``tile_ready`` in
      - 20
-     - 115.0 (122)
-     - 123.5 (135)
-     - 68.8 (80)
-     - 42.2 (56)
-     - 114.1 (124)
-     - 82.8 (96)
-     - 150.8 (164)
-     - 122.6 (137)
+     - 145.9 (156)
+     - 113.9 (126)
+     - 105.0 (116)
+     - 41.3 (56)
+     - 134.8 (146)
+     - 78.7 (95)
+     - 87.9 (102)
+     - 84.3 (100)
    * - ``rst_n`` in
      - 0
-     - 92.3 (86)
-     - 84.1 (81)
-     - 57.4 (55)
-     - 32.7 (32)
-     - 123.2 (118)
-     - 102.7 (100)
-     - 84.6 (83)
-     - 68.9 (68)
-
+     - 99.4 (96)
+     - 88.0 (84)
+     - 59.0 (55)
+     - 34.1 (34)
+     - 43.7 (38)
+     - 28.2 (26)
+     - 80.8 (80)
+     - 63.2 (64)

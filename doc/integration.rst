@@ -2,10 +2,10 @@
 Junagadh-MC Integration Notes
 =============================
 
-Junagadh-MC is delivered as one hard block, ``evc_inter``, of 426.0 x 552.4
-um (run *First Placement, Both Levels*). It holds eight copies of the
+Junagadh-MC is delivered as one hard block, ``evc_inter``, of 425.952 x
+552.420 um (run *Top Level: Fourth Layout*). It holds eight copies of the
 prediction partition ``evc_part`` (181.872 x 130.140 um, run *Partition
-Fourth Layout*) in four rows on either side of a 60 um spine. The west
+Fifth Layout*) in four rows on either side of a 60 um spine. The west
 copies are placed as drawn and the east copies mirrored about the vertical
 axis. The inputs from motion-vector derivation and from the frame fetch
 unit, the AXI4-Lite port, the clocks, the resets and scan all enter at the
@@ -14,16 +14,13 @@ the north end. The neighbours are best placed at the matching ends, because
 the time they have outside the block is fixed by the port budgets in the
 *Junagadh-MC Specification*, section Clocking.
 
-The block is not signed off yet. The partition's figures below come from
-its fourth layout, which gives SIGNOFF OPEN with two misses (clock-pin slew
-at TT on one leaf, and two registers in the equivalence of RTL and
-netlist). The top's come from its second layout (run *Top Level: Second
-Layout*), which was built on the RTL before the job bus stages, the
-``rst_n`` chain and the AXI core-in-reset flag, on the partition's third
-layout. The revised top has been taken through the clock tree on the
-partition's fourth-layout views (run *Top Level: Staged RTL to Global
-Route*) but has no routed layout yet. Every figure names its run, and the
-top's final layout will replace the top's figures.
+The delivered layouts are the partition's fifth (run *Partition Fifth
+Layout*) and the top's fourth, which was placed and routed on the
+partition's fifth-layout views (run *Top Level: Fourth Layout*). Both
+levels give SIGNOFF PASS in their recorded sign-off runs. Release 1.0 has
+not been made. It needs one ``make signoff`` from a clean checkout,
+and both layouts were built in the working checkout with each level's own
+``make`` targets. Every figure below names the run it comes from.
 
 Clocks
 ======
@@ -40,8 +37,8 @@ port against ``clk``.
 Each level builds its own tree. The top balances its own ``clk`` registers
 against the partitions' registers, and ``aclk`` against the ``clk``
 registers that exchange data with it. The table gives the insertion delays
-from the top's final clock report in run *Top Level: Second Layout*, which
-used the partition's third-layout views.
+from the top's final clock report in run *Top Level: Fourth Layout*, which
+used the partition's fifth-layout views (run *Partition Fifth Layout*).
 
 .. list-table::
    :header-rows: 1
@@ -53,32 +50,31 @@ used the partition's third-layout views.
      - inside a partition
      - partition registers, mean
    * - SS
-     - 687.7 ps
-     - 693.1 ps
-     - 370.4 to 442.7 ps
-     - 266.1 ps
-     - 675.5 ps
+     - 673.5 ps
+     - 675.0 ps
+     - 362.7 to 418.9 ps
+     - 263.0 ps
+     - 655.1 ps
    * - TT
-     - 527.4 ps
-     - 523.6 ps
-     - 284.8 to 341.3 ps
-     - 208.6 ps
-     - 523.7 ps
+     - 513.0 ps
+     - 508.6 ps
+     - 280.7 to 323.4 ps
+     - 204.6 ps
+     - 507.4 ps
    * - FF
-     - 438.9 ps
-     - 427.7 ps
-     - 237.5 to 285.6 ps
-     - 175.9 ps
-     - 439.0 ps
+     - 424.2 ps
+     - 414.6 ps
+     - 235.0 to 270.5 ps
+     - 171.7 ps
+     - 425.0 ps
 
 The latency inside a partition is the mean of the minimum and maximum clock
 tree paths of its timing view at that corner. Where the two domains meet,
-the capture clock arrives at most 27.5 ps after the launch clock at SS and
-26.2 ps at FF, within the 30 ps that the specification allows. The top's
-timing models carry the whole insertion delay as clock tree paths, so the
-SoC can balance its own registers against them. The insertion delays of
-the delivered block come from the top's final layout on the partition's
-fourth-layout views and will be given here with that layout's run.
+the capture clock arrives between 18.6 ps before and 21.7 ps after the
+launch clock over the three corners, within the 30 ps that the
+specification allows. The top's timing models carry the whole insertion
+delay as clock tree paths, so the SoC can balance its own registers against
+them.
 
 Resets
 ======
@@ -99,21 +95,25 @@ released on a rising edge of its own clock, with the clocks running.
      - 2 ``aclk`` cycles
      - the AXI slave and its handshake with the core
 
-``rst_n`` reaches every flip-flop through two registers, one at the south
-end and one beside each row, so the whole core enters and leaves reset two
-edges after the pin. The descriptor, fill and prediction handshakes drop at
-the second edge at which ``rst_n`` is sampled low, one edge before the logic
-behind them, and are released together with that logic. Take edge 0 as the
-first ``clk`` edge at which ``rst_n`` is sampled high again. The first
-descriptor or fill beat can then be taken at edge 3. The AXI slave holds
-its ready signals low while the core is in reset and takes its first access
-at the third ``aclk`` edge after edge 0. That is ``clk`` edge 5 when
-``rst_n`` rises between two ``aclk`` edges and edge 6 when it rises on an
-``aclk`` edge. An access that the slave takes at the first ``aclk`` edge at
-which ``rst_n`` is low, or that it holds when ``rst_n`` falls, ends with
-SLVERR and is not performed, so software must repeat it after the reset.
-The *Junagadh-MC Specification*, section Reset chain, gives the whole
-sequence.
+``rst_n`` reaches every flip-flop through two registers. The first,
+``reset_south_q``, sits beside the pin at the south end of the spine and
+feeds six registers: one beside the partition pins of each row,
+``reset_top_q`` for the top's logic in the south and middle of the spine,
+and ``reset_north_q`` beside row 4 for the job stages J1 and J2, the fill
+stage S2, the collector and the collector's row 3 and row 4 stages. The
+whole core therefore enters and leaves reset two edges after the pin. The
+descriptor, fill and prediction handshakes drop at the second edge at which
+``rst_n`` is sampled low, one edge before the logic behind them, and are
+released together with that logic. Take edge 0 as the first ``clk`` edge at
+which ``rst_n`` is sampled high again. The first descriptor or fill beat can
+then be taken at edge 3. The AXI slave holds its ready signals low while the
+core is in reset and takes its first access at the third ``aclk`` edge after
+edge 0. That is ``clk`` edge 5 when ``rst_n`` rises between two ``aclk``
+edges and edge 6 when it rises on an ``aclk`` edge. An access that the slave
+takes at the first ``aclk`` edge at which ``rst_n`` is low, or that it holds
+when ``rst_n`` falls, ends with SLVERR and is not performed, so software
+must repeat it after the reset. The *Junagadh-MC Specification*, section
+Reset chain, gives the whole sequence.
 
 ``aresetn`` alone clears only the AXI slave, and the core goes on with its
 configuration. The slave then takes an access at the second ``aclk`` edge
@@ -196,15 +196,42 @@ chains, which hold the top's registers of both clock domains. The flow
 stitches each level's chains by location. Seen from the level's scan ports,
 its scan flip-flops are cut into four wedges of equal count, and each chain
 runs out through one half of its wedge and back through the other, so that
-it starts and ends near its own ports. The four chains of a level are
-therefore of equal length. Each stage inverts, because the kit's scan
-flip-flop has an inverted output only, so a chain of odd length returns its
-pattern inverted. The partition's chains had 2,333 stages each in its first
-layout (run *Partition First Layout*). The order and length of every chain
-of the delivered layouts are handed over in ``scan/evc_part_chains.txt`` and
-``scan/evc_inter_chains.txt``, and the scan shift check of the *Junagadh-MC
-Project Checks*, section Scan shift, passes a pattern through each of them.
-The SRAMs are not in the chains, and the registers beside them are.
+it starts and ends near its own ports. The four chains of a level therefore
+differ in length by one stage at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains, by the block's scan ports
+     - stages
+     - run
+   * - ``evc_part``
+     - ``scan_in[4p]`` to ``scan_in[4p+2]``
+     - 2,330 each
+     - *Partition Fifth Layout*
+   * - ``evc_part``
+     - ``scan_in[4p+3]``
+     - 2,331
+     - *Partition Fifth Layout*
+   * - ``evc_inter``
+     - ``scan_in[32]`` to ``scan_in[34]``
+     - 1,308 each
+     - *Top Level: Fourth Layout*
+   * - ``evc_inter``
+     - ``scan_in[35]``
+     - 1,309
+     - *Top Level: Fourth Layout*
+
+Each stage inverts, because the kit's scan flip-flop has an inverted output
+only. A chain of odd length, such as ``scan_in[35]`` or the last chain of
+each partition, therefore returns its pattern inverted. The order of the
+flip-flops in every chain is handed over in ``scan/evc_part_chains.txt`` and
+``scan/evc_inter_chains.txt``. The project's scan shift check (*Junagadh-MC
+Project Checks*, section Scan shift) passes a pattern through each chain. It
+passed on the final netlists of both delivered layouts (run *Top Level:
+Fourth Layout*). The SRAMs are not in the
+chains, and the registers beside them are.
 
 Pins
 ====
@@ -253,8 +280,8 @@ Keep-out
 
 The SoC's process-monitor network needs a 25 x 25 um keep-out on the spine,
 centred on the third row of partitions from the south and with its east side
-5 um inside the spine's east edge. In the final DEF of run *Top Level:
-Second Layout* it spans x = 212.952 to 237.952 um and y = 333.658 to 358.658
+5 um inside the spine's east edge. In the final layout of run *Top Level:
+Fourth Layout* it spans x = 212.952 to 237.952 um and y = 333.658 to 358.658
 um from the block's south-west corner. The block places no cells there and
 routes no signal there on M1 to M7. Only its power mesh on M8 and M9
 crosses it.
@@ -273,9 +300,13 @@ Power
 
 The block's power mesh runs on M8 and M9 and lands on the partitions' M6
 straps through M7. The SoC must feed each rail at bump sites on a 50 um
-pitch on the M9 straps, about 80 per rail over the block. VDD and VSS bumps
-share columns 4 um from the partitions' centre lines, with each VSS bump
-half a pitch north of its VDD bump (run *Top Level: Second Layout*).
+grid over the M9 straps, 88 per rail in eight columns of eleven. The
+first VDD bump is centred at (37.951, 10.180) um from the block's
+south-west corner and the first VSS bump at (41.522, 37.980) um, on the
+neighbouring strap. One VDD column runs 4 um west of each west partition's
+centre line and one 4 um east of each east partition's, because a
+partition's current gathers there. Sign-off feeds each bump as a 16 um pad
+along its strap (run *Top Level: Fourth Layout*).
 
 The static drop is at most 3% per rail from those bumps, and the SoC's own
 drop up to the bumps is outside that budget. Because a cell inside a
@@ -288,23 +319,25 @@ and 2.0% for the top.
    * - rail
      - partition (limit 1.0%)
      - top (limit 2.0%)
+     - sum (limit 3%)
    * - VDD
-     - 0.63%
-     - 1.74% at ``u_part_6``
+     - 0.82%
+     - 1.75% at ``u_part_6``
+     - 2.57%
    * - VSS
-     - 0.60%
-     - 1.40% at ``u_part_1``
+     - 0.56%
+     - 1.41% at ``u_part_1``
+     - 1.97%
 
-The partition's drop is from run *Partition Fourth Layout* and the top's
-from run *Top Level: Second Layout*. The project's check that adds the two
-levels ran in run *Top Level: Second Layout* on the partition's third layout
-(0.93% and 0.59%), with sums of 2.67% on VDD and 1.99% on VSS against 3%.
-The sum for the delivered block comes from that check on both final
-layouts.
+The partition's drop is from run *Partition Fifth Layout* and the top's
+from run *Top Level: Fourth Layout*, and the last column adds them. The
+project's check that adds the two levels' sign-off figures passes on them
+(run *Top Level: Fourth Layout*).
 
-The block draws 630.6 mW at TT on the sustained workload (run *Top Level:
-Second Layout*). One partition draws 77.0 mW (run *Partition Fourth
-Layout*), of which 50.7 mW is in its SRAMs (run *Partition Third Layout*).
+The block draws 634.6 mW at TT on the sustained workload (run *Top Level:
+Fourth Layout*). Of this, sign-off takes 77.3 mW for each partition from
+the partition's own run (run *Partition Fifth Layout*), 50.7 mW of it in the
+SRAMs, which leaves about 16 mW for the top's own cells.
 
 SRAM model
 ==========
@@ -349,7 +382,7 @@ folder that is read, ``HANDOFF_OUT`` the folder that is written and
 
     make handoff
     make handoff BUILD=/path/to/clone/build HANDOFF_OUT=out \
-        HANDOFF_RUN="Partition Fourth Layout"
+        HANDOFF_RUN="Partition Fifth Layout"
 
 With the default ``BUILD=build`` the target first builds whatever stage is
 missing. Every OpenROAD or KLayout session runs alone, with two threads,

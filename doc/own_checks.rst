@@ -286,10 +286,9 @@ without the FF rows of ``u_part_5``, and without the SS row of
 Results
 =======
 
-The last complete run of these checks is the one in run *Top Level: Second
+The last complete run of these checks is the one in run *Top Level: Fourth
 Layout*, where ``make own-checks`` ran on the final netlists of the
-partition's third layout and the top's second layout. That top was built on
-the RTL before the job bus stages and the reset chain.
+partition's fifth layout and the top's fourth layout, the delivered pair.
 
 .. list-table::
    :header-rows: 1
@@ -299,25 +298,31 @@ the RTL before the job bus stages and the reset chain.
      - result
    * - Vt mix
      - both final netlists
-     - PASS, 2.7% SLVT in the partition and 6.0% in the top
+     - PASS, 3.0% SLVT in the partition and 5.7% in the top
    * - scan shift
      - both final netlists, the partition's 4 chains and the top's 36
-     - PASS
+     - PASS (2,330 or 2,331 stages in the partition, 1,308 or 1,309 at the
+       top)
    * - resets
-     - synthesized netlists
+     - synthesized netlists, 4 runs
      - PASS
    * - fill latency
      - RTL, case ``workload``
      - PASS, 5 cycles at worst over 544 row-4 beats
    * - IR drop sum
      - both sign-off reports
-     - PASS, 2.667% on VDD and 1.991% on VSS
+     - PASS, 2.571% on VDD and 1.968% on VSS
+   * - floorplan
+     - both levels, at placement and at the final database
+     - PASS
 
-On the revised top RTL the fill-latency testbench passes on the cases
-``workload``, ``affine``, ``mixed``, ``uni``, ``units8`` and ``norefine``,
-with every row-4 beat written in 5 cycles and the job bus checks above
-holding. These checks on the final layouts of this release, with the
-revised top, give the figures for the hand-off.
+The first run of the floorplan check on these databases failed on the
+partition's scan pins, which the partition's pin list now gives bit by bit
+in the order of its fifth layout. The check matched such a name
+(``scan_in[1]``) as a glob pattern, whose brackets form a character class,
+so it took the scan pins for wide bus pins outside the outer thirds. It now
+takes a name without wildcards literally, and its self-test still fails on
+every planted fault.
 
 The first runs of the checks, on the placed databases and synthesized
 netlists that stood before the first layouts, gave the figures below. No

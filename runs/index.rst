@@ -239,6 +239,66 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - n/a
      - n/a
      - *Third Flat Timing*
+   * - fourth layout, global route (fifth partition's views)
+     - ``evc_inter``
+     - global route
+     - +2.2
+     - 0
+     - +9.5
+     - 0
+     - not run
+     - 5,532.5
+     - *Top Level: Fourth Layout*
+   * - fourth layout, routed, before the ECO
+     - ``evc_inter``
+     - detailed route
+     - -10.7
+     - -13.2
+     - -11.3
+     - 0
+     - 0 (router)
+     - not recorded
+     - *Top Level: Fourth Layout*
+   * - fourth layout, first ECO round without SI cells, sign-off
+     - ``evc_inter``
+     - GDS
+     - +2.2 (sign-off)
+     - 0 (sign-off)
+     - -2.2 (sign-off, shift-mode SI path)
+     - 0
+     - pass
+     - 5,335.2 (sign-off)
+     - *Top Level: Fourth Layout*
+   * - fourth layout, first ECO round with SI cells
+     - ``evc_inter``
+     - GDS
+     - -0.1
+     - -0.1
+     - +7.5
+     - 0
+     - 0 (router)
+     - not recorded
+     - *Top Level: Fourth Layout*
+   * - fourth layout, second ECO round, sign-off
+     - ``evc_inter``
+     - GDS
+     - +7.6 (sign-off)
+     - 0 (sign-off)
+     - +8.0 (sign-off)
+     - 0
+     - pass
+     - 5,349.4 (sign-off)
+     - *Top Level: Fourth Layout*
+   * - fourth flat timing (top fourth, partition fifth)
+     - both
+     - timing only
+     - +7.6
+     - 0
+     - +7.0
+     - n/a
+     - n/a
+     - n/a
+     - *Fourth Flat Timing*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -1,18 +1,18 @@
 name,figure,value
 evc_inter,bench_block_cycles,50.5
 evc_inter,bench_units8_cycles,17
-evc_inter,cell_area_um2,5363.72
+evc_inter,cell_area_um2,5349.43
 evc_inter,core_area_um2,233196
 evc_inter,die_area_um2,235304
 evc_inter,excepted_endpoints,32
 evc_inter,exceptions,6
-evc_inter,hold_slack_ns,0.0003
+evc_inter,hold_slack_ns,0.008001
 evc_inter,period_ns,1
-evc_inter,power_mw,634.471
-evc_inter,setup_slack_ns,-0.017318
-evc_inter,synth_cells,18689
-evc_inter,timed_endpoints,34288
-evc_inter,wire_length_um,947075
+evc_inter,power_mw,634.609
+evc_inter,setup_slack_ns,0.007626
+evc_inter,synth_cells,18764
+evc_inter,timed_endpoints,34292
+evc_inter,wire_length_um,948516
 evc_part,bench_block_cycles,399.6
 evc_part,cell_area_um2,8184.83
 evc_part,core_area_um2,22999.5

@@ -23,7 +23,9 @@ proc ports {patterns} {
   foreach bterm [$::block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
+      # A bit name such as scan_in[1] is taken literally, since string match
+      # reads its brackets as a character class
+      if {$pattern eq [$bterm getName] || [string match $pattern [$bterm getName]]} {
         lappend found $bterm
         break
       }
