@@ -28,9 +28,12 @@ describe() {
   echo "read-back    $(ls "$handoff/checks" | grep -c '\.pass$') checks passed: $(ls "$handoff/checks" | sed -n 's/\.pass$//p' | tr '\n' ' ')"
   echo
   echo "bytes        sha256                                                            file"
-  cd "$handoff"
-  find gds lef lib verilog spef sdc scan -type f | sort | while read -r file; do
-    printf '%-12s %s  %s\n' "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -c1-64)" "$file"
-  done
+  # a subshell, so that the cat below still reads from the caller's folder
+  (
+    cd "$handoff"
+    find gds lef lib verilog spef sdc scan -type f | sort | while read -r file; do
+      printf '%-12s %s  %s\n' "$(stat -c %s "$file")" "$(sha256sum "$file" | cut -c1-64)" "$file"
+    done
+  )
 } > "$handoff/MANIFEST"
 cat "$handoff/MANIFEST"

@@ -6,92 +6,95 @@ returns bi-predicted 10-bit 4:2:0 samples as 4x4 tiles in decode order. It is
 built in ASAP7 for a 1.0 GHz core clock as eight copies of one hardened
 prediction partition (`evc_part`) around a spine of top logic (`evc_inter`).
 
-<img src="runs/img/evc_inter_third_layout.png" width="420" alt="evc_inter, third layout">
+<img src="runs/img/evc_inter_fourth_layout.png" width="420" alt="evc_inter, fourth layout">
 
-The assembled top, drawn from its final database (run *Top Level: Third
+The assembled top, drawn from its final database (run *Top Level: Fourth
 Layout*): the eight partitions, the spine with its pipeline fences, the
 keep-out beside row 3, and the pins at the spine's ends.
 
-**Status.** The partition is signed off: its fifth layout gives SIGNOFF PASS
-with `--record` (28 checks pass). The top is not signed off. Its third
-layout, the first routed top on the staged RTL, misses setup by 17.3 ps at
-SS from `reset_top_q` into the clock gates of J1, J2 and S2 at the north
-end, and from `pred_ready` into the collector's entry registers (9.1 ps).
-Release 1.0 has not been made: no clean-clone `make signoff` has run on
-this RTL, and `signoff run --release` needs both levels signed off.
+**Status.** Both levels give SIGNOFF PASS with `--record` in the working
+checkout: the partition's fifth layout (run *Partition Fifth Layout*) and
+the top's fourth layout, built on the partition's fifth-layout views (run
+*Top Level: Fourth Layout*, 29 checks pass). Flat timing of that pair
+passes in all eight contexts, in both modes at SS and FF (run *Fourth Flat Timing*). Release 1.0 has not been made: these layouts were built stage by
+stage in the working checkout, not by one clean-clone `make signoff`, and
+`signoff run --release` has not been run.
 
 **RTL.** Frozen at commit 26c3559 and reopened for the reasons in the
-records *Second Flat Timing*, *Partition Fourth Layout* and *Top Level:
-Third Layout*. The last RTL changes are commits 99c06da (partition, run
-rows), 9830436 (top, handshake reset) and 222e703 (top, tile counter).
+records *Second Flat Timing*, *Partition Fourth Layout*, *Top Level: Third
+Layout* and *Top Level: Fourth Layout*. The last RTL changes are commits
+99c06da (partition, run rows) and c35fc4f (top, the north stages' reset
+register and the collector's selects).
 
 ## Targets and results
 
-Figures come from the working checkout at commit 2339885 (RTL and flow as at that commit) unless a row says otherwise. The
-partition's layout and sign-off come from run *Partition Fifth Layout*
-(built with `make` in the working checkout at 99c06da, sign-off with
-`--record` at 2339885). The top's come from run *Top Level: Third Layout*
-(layout stages in a worktree at 222e703, ECO and finish at 2339885, sign-off
-at 2339885 with the pending list emptied). Flat timing comes from run *Third Flat Timing*. Records are
-in `runs/`, with the table in `runs/index.rst`. Power and IR drop rest on
-the SRAM's abstract model (3.5 mW each) and are estimates.
+The partition's figures come from run *Partition Fifth Layout* (built with
+`make` in the working checkout at 99c06da, sign-off with `--record` at
+2339885). The top's come from run *Top Level: Fourth Layout* (layout stages
+with `make` at c35fc4f, the ECO rounds and finish at 88c5b69, sign-off with
+`--record` at 88c5b69). Flat timing comes from run *Fourth Flat Timing*.
+Records are in `runs/`, with the table in `runs/index.rst`. Power and IR
+drop rest on the SRAM's abstract model (3.5 mW each) and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | partition throughput, refined bi 16x16 | at most 420 cycles per job | 399.6 | partition bench `workload`, sign-off of the fifth layout |
-| unit throughput, refined bi 16x16 | at most 64 cycles per job | 50.5 | top bench `workload`, sign-off of the third layout |
+| unit throughput, refined bi 16x16 | at most 64 cycles per job | 50.5 | top bench `workload`, sign-off of the fourth layout |
 | 8x8 bi units (no target) | reported | 17.0 cycles per 8x8 job | top bench `units8` |
-| fill latency, port to SRAM write in row 4 | at most 5 cycles | 5 | `scripts/check_fill_latency.sh`, at 2339885 |
+| fill latency, port to SRAM write in row 4 | at most 5 cycles | 5 | `scripts/check_fill_latency.sh` (own checks at 88c5b69) |
 | partition cells | estimate 26,000, ceiling 52,000 | 42,877 after synthesis | partition fifth layout |
-| top cells | estimate 14,000, ceiling 28,000 | 18,697 after synthesis | top third layout |
+| top cells | estimate 14,000, ceiling 28,000 | 18,764 after synthesis | top fourth layout |
 | partition outline | at most 23,700 um2 | 23,669 um2 (181.872 x 130.140 um) | partition fifth layout |
+| top outline | at most 235,500 um2 | 235,304 um2 (425.952 x 552.420 um) | top fourth layout |
 | setup and hold, partition | 0 at sign-off, SS and FF | setup +26.8 ps at SS, hold +8.9 ps at FF | partition fifth layout |
-| setup and hold, top | 0 at sign-off, SS and FF | setup -17.3 ps at SS (8 endpoints), hold passes at sign-off; flow reads hold +0.3 ps at FF | top third layout |
-| flat timing, 8 contexts | no negative slack | every partition port bit meets setup (+97.1 ps) and hold (+13.3 ps) in all 8 contexts; the top's own logic misses setup by 17.3 ps at SS and hold by 5.1 ps at FF (func and shift) | *Third Flat Timing* |
-| static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.82% (VDD) and 0.56% (VSS); top 1.75% and 1.41%; sum 2.57% and 1.97% | partition fifth, top third layout |
-| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit 634.5 mW | partition fifth, top third layout |
-| Vt mix | at most 25% SLVT | partition 3.0%, top 6.1% | `scripts/check_vt_mix.tcl` on the final netlists |
+| setup and hold, top | 0 at sign-off, SS and FF | setup +7.6 ps at SS, hold +8.0 ps at FF | top fourth layout |
+| port registers against the mean clock arrival | within 50 ps | 17.2 ps at SS | top fourth layout |
+| clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | partition fifth, top fourth layout |
+| flat timing, 8 contexts | no negative slack | no negative slack in `func` or `shift` at SS and FF; worst port bit +21.5 ps setup and +12.3 ps hold, hold inside the copies +7.0 ps at the least | *Fourth Flat Timing* |
+| static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.82% (VDD) and 0.56% (VSS); top 1.75% and 1.41%; sum 2.57% and 1.97% | partition fifth, top fourth layout |
+| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit 634.6 mW | partition fifth, top fourth layout |
+| Vt mix | at most 25% SLVT | partition 3.0%, top 5.7% | `scripts/check_vt_mix.tcl` on the final netlists |
 | scan | every chain shifts | 4 partition chains, 36 at the top (with the partitions' 32) | `scripts/check_scan_shift.sh` on the final netlists |
-| sign-off, each level | SIGNOFF PASS | partition PASS; top FAIL, 25 checks pass, DRC and levels among them (slack, electrical, clocks and macros fail) | partition fifth, top third layout |
+| sign-off, each level | SIGNOFF PASS | partition PASS (28 checks); top PASS (29 checks) | partition fifth, top fourth layout |
 
 ## What is closed and what is open
 
 Closed:
-- The partition (run *Partition Fifth Layout*): SIGNOFF PASS with `--record`,
-  its views written from that database one corner a session, and the own
-  checks on its netlist (Vt mix, scan shift, floorplan at placement and at
-  the final database).
-- The top's RTL revision (staged job bus, reset chain, AXI core-in-reset
-  flag, short `fill_valid` path, handshakes reset from the chain, tile
-  counter event near the port): both benches, coverage and mutants pass at
-  both levels in the sign-off runs, and each design-review row names its
-  run.
-- The top's floorplan: fences that overlap nothing, the first reset register
-  above the `rst_n` pin, repair buffers kept in their fences; global route
-  with no overflow, and the route with no violation.
+- Both levels' layouts in the working checkout: the partition's fifth layout
+  and the top's fourth layout on its views give SIGNOFF PASS with
+  `--record`, and the partition's views were written from its final
+  database one corner a session.
+- The top's last misses, each at its cause (run *Top Level: Fourth Layout*):
+  the north stages' own reset register, the collector's data selects
+  without `pred_ready`, the north edge's clock balanced for the route, the
+  top repaired against the fifth partition's input loads, the partition's
+  pin order fixed by name, and shift-mode hold at the SI pins mended by an
+  ECO stage in two rounds.
+- The RTL revision: both benches, coverage and mutants pass at both levels
+  in the sign-off runs, and each design-review row names its run.
 - The own checks on both final netlists: fill latency 5 cycles, four-state
-  reset (4 runs), scan shift, Vt mix, floorplan at placement and final.
-- Hand-off: `make handoff` builds and reads back every view of both levels
-  (last run on the fourth partition and second top layout, not yet on these
-  databases), and `make pictures` drew both layouts committed here.
+  reset (4 runs), scan shift, Vt mix, the IR sum of both levels (2.57% and
+  1.97%), and the floorplan at placement and at the final database.
+- Hand-off: `make handoff` built every view of both levels from these
+  final databases at 1f583ea and read each back with the tool that consumes
+  it (10 read-backs pass). Its manifest script stopped on its own last line
+  on the first try, because it changed folder before printing the
+  manifest, and now runs that part in a subshell.
 
-Open (each with its figure in `signoff/pending`):
-- Top (run *Top Level: Third Layout*): setup -17.3 ps at SS from
-  `reset_top_q` into the clock-gate enables of J1, J2 and S2 at the north
-  end and from `pred_ready` into the collector's entry registers; port skew
-  66.7 ps at SS against 50 on two collector registers; 89 partition input
-  pins over the 100 ps transition at SS once routed. The top was routed with
-  the fourth partition's LEF, and the fifth differs in its obstructions and
-  in the places of nine scan pins, so `macros` fails and the top has to be
-  placed and routed again on the fifth layout's views.
-- Flat timing misses where the top misses (the same paths); the per-bit
-  table after the rebudget is in `runs/flat_port_budget_third.csv`.
-- Release 1.0: the clean-clone `make signoff` at both levels, `signoff run
-  --release` at both levels and the release commit are not done.
+Open:
+- Release 1.0: one clean-clone `make signoff` of both levels, `signoff run
+  --release` at both levels and the release commit are not done. A clean
+  clone at c35fc4f reproduced the partition's fifth layout through global
+  route (the same report); its routing was stopped to leave the memory to
+  the top's runs.
 - The cell counts miss the estimates of 26,000 and 14,000 (`runs/hcols_trial.rst`
   gives the reasons); the sign-off size check passes.
 - Uni-predicted affine units with 4x4 subblocks are cut into 8x8 jobs and stay
-  below full rate (specification, Throughput).
+  below full rate (specification, Throughput), and the per-sample affine
+  filter is not built (DR-6, specification, Known deviations from the
+  standard).
+- Mutants that survive the top's bench are listed with their reasons in the
+  specification (Verification).
 
 ## Building and testing
 
@@ -106,9 +109,11 @@ checks, the Vt-mix check, the fill-latency check and the IR-sum check's
 self-test. The last line counts the steps that passed.
 
 The whole build, every level from a clean checkout to GDS with its sign-off
-and the project's own checks:
+and the project's own checks, at the thread counts that the records were
+made with (front end 4, partition back end 8, top back end 12), because
+the tools repeat a result exactly only at the same count:
 
-    make signoff THREADS=8
+    make signoff
 
 Flat timing of the assembled top in both modes at SS and FF, and its
 self-test on a cut partition SPEF:
