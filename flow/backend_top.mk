@@ -64,4 +64,4 @@ top-bumps: $(TOP)/pdn.odb flow/evc_inter_bumps.tcl
 	$(call openroad,evc_inter,bumps,flow/evc_inter_bumps.tcl)
 
 top-signoff: $(TOP)/final.gds $(TOP)/reports/final_clock.txt
-	signoff run signoff/evc_inter.toml -j $(TOP_THREADS) --out build/signoff/evc_inter
+	signoff run signoff/evc_inter.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/evc_inter
