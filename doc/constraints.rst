@@ -8,8 +8,8 @@ mirrored on the east. One set of constraints has to close all eight placed
 contexts, so each port's budget is taken from the worst of them. The set has
 two modes, ``func`` and ``shift``, in ``constraints/evc_part_func.sdc`` and
 ``constraints/evc_part_shift.sdc``, and the sign-off configuration of the
-partition holds the same port budgets. This page describes the set as it is
-handed over, after the one rebudget from flat timing.
+partition holds the same port budgets. The set is handed over as it stands
+after the one rebudget from flat timing.
 
 Clock and margins
 =================
@@ -131,10 +131,11 @@ The job bus was one net of about 450 um with eight loads when it was
 measured, and it now runs through the stages J0, J1 and J2, one hop of under
 265 um with five loads or fewer. Its budget of 550 ps leaves the partition
 420 ps, which its worst job inputs in that run (up to 507 ps inside, in
-``u_part_7``) did not meet, so the partition must be hardened again with it.
-``rst_n`` now comes from a reset register beside each row. ``job_ready``
-stays on the port as the job queue's not-full flag, and the top uses it only
-in its testbench assertions, so its 673 ps outside share is not a timed
+``u_part_7``) did not meet, so the partition was hardened again with it
+(runs *Partition Fourth Layout* and *Partition Fifth Layout*). ``rst_n``
+now comes from a reset register beside each row. ``job_ready`` stays on the
+port as the job queue's not-full flag. The top leaves it unconnected and
+only the testbenches check it, so its 673 ps outside share is not a timed
 path of the top. The minimum of 20 ps on the fill, configuration and
 ``tile_ready`` inputs lies below the smallest outside share that any
 context used at FF (26.8 ps on ``fill_data`` in ``u_part_2``, 66.3 ps on
@@ -149,21 +150,25 @@ Input transition
 ================
 
 The top holds every net into a partition data input to a transition of
-100 ps at SS. The partition's constraints assume exactly that edge. Each
-data input is driven by a ``BUFx2`` whose own input has a 100 ps rise and
-fall, so that the edge at the pin and the driver's strength both count.
-``clk`` is driven by a ``BUFx2`` with an ideal input edge, since the top's
-tree sets it. The partition's timing views are written without any driver,
-because ``write_timing_model`` would count it into every arc, and they carry
-a ``max_transition`` of 100 ps on every data input, so the top's repair and
-its sign-off hold their nets to it.
+100 ps at SS. In the partition's constraints each data input is driven by a
+``BUFx2`` whose own input has a 100 ps rise and fall, so that the edge and
+the driver's strength both count. The sign-off command wants a driving cell
+on every input, so the edge is given at the driver's input and not at the
+pin. That is a somewhat weaker assumption than 100 ps at the pin, because
+the ``BUFx2`` sharpens the edge into the short net beside the pin. ``clk``
+is driven by a ``BUFx2`` with an ideal input edge, since the top's tree sets
+it. The partition's timing views are written without any driver, because
+``write_timing_model`` would count it into every arc, and they carry a
+``max_transition`` of 100 ps on every data input, so the top's repair and
+its sign-off hold their nets to it. In the delivered top the worst partition
+input reads 84.7 ps at SS (run *Top Level: Fourth Layout*).
 
 Exceptions
 ==========
 
 The partition's own set has no false or multicycle path. Its only mode
-settings are the case analysis of the scan controls, and the top adds two
-statements on the partitions' scan pins for the reason that its timing
+settings are the case analysis of the scan controls. The top adds two
+statements on the partitions' scan pins, because the partition's timing
 views cannot show the gates inside.
 
 .. list-table::
@@ -202,15 +207,17 @@ views cannot show the gates inside.
        ``func``
      - the sign-off equivalence check (``rtl``) of the partition holds
        ``scan_en`` and ``scan_mode`` at 0 and compares every register with
-       the RTL, in which no register reads ``scan_in``; open until it
-       passes on a partition layout (121 registers differed in run
-       *Partition Third Layout*, all through Yosys's FSM re-encoding, which
-       synthesis no longer does)
+       the RTL, in which no register reads ``scan_in``. It passes on the
+       delivered partition (run *Partition Fifth Layout*), where 145 of
+       29,263 compare points rest on 20,000 random cycles rather than a
+       proof. It had failed on earlier layouts through Yosys's FSM
+       re-encoding (121 registers in run *Partition Third Layout*) and
+       two constant run-count bits (run *Partition Fourth Layout*).
 
 Rebudget
 ========
 
-The budgets before the rebudget were the plan's estimates: 600 ps outside
+The budgets before the rebudget were the first estimates: 600 ps outside
 for the fill and configuration inputs, 650 ps for the job bus both ways and
 for ``buf_free`` and ``stat_*``, 450 ps for the tile port both ways, 500 ps
 for ``rst_n`` and scan, and a minimum of 0 everywhere. The rebudget moved
@@ -484,8 +491,9 @@ everywhere except that same ``tile_valid`` bit (636.3 ps against 620), whose
 partition side is fast enough to leave the slack above. One ``tile_last``
 output of ``u_part_4`` uses less than the 0 ps outside minimum at FF
 (-4.8 ps) and still holds by 89.3 ps, because the top's capture register
-adds its own delay. The top's own logic meets setup and hold in both modes
-(run *Fourth Flat Timing*).
+adds its own delay. The scan inputs have no setup check in ``func`` and
+hold by 46.0 ps at the least. The top's own logic meets setup and hold in
+both modes (run *Fourth Flat Timing*).
 
 .. list-table:: After: worst setup slack at SS, and the largest outside share used in parentheses (ps)
    :header-rows: 1

@@ -2,10 +2,10 @@
 Design Review
 =============
 
-The design review of the architecture, held before design work against the
-statement of work, worked concrete cases through the plan and gives each
-fault together with the case that shows it. Every finding is kept below with
-its fix and the testbench run or flow run that covers it.
+Before design work the architecture was given, with the requirements, to
+reviewers who had no part in it. They worked concrete cases through it and
+reported each fault together with the case that shows it. Every finding is
+kept below with its fix and the testbench run or flow run that covers it.
 Partition and top runs are the runs of the partition and top testbenches.
 
 .. list-table::
@@ -72,7 +72,7 @@ Partition and top runs are the runs of the partition and top testbenches.
        filters each subblock separably at its own vector, so the samples
        differ from a conforming decoder's.
      - high
-     - Not adopted. The statement of work fixes the datapath as separable
+     - Not adopted. The requirements fix the datapath as separable
        columns with per-subblock vectors. The difference is listed as a
        known deviation in the specification and stays open.
      - partition and top runs affine against the reference model, with
@@ -121,7 +121,10 @@ Partition and top runs are the runs of the partition and top testbenches.
      - run *Top Level: Second Layout*, whose final clock report puts the
        capture clock at most 27.5 ps after the launch clock between the
        domains at SS and 26.2 ps at FF, and whose sign-off timing at SS
-       and FF has no miss on those paths
+       and FF has no miss on those paths, and run *Top Level: Fourth
+       Layout*, whose sign-off passes setup and hold in both modes (its
+       figures between the domains are in the *Junagadh-MC Integration
+       Notes*, section Clocks)
    * - DR-11
      - The size check allows half again over the cell ceilings of 52,000
        and 28,000, so a level can reach three times its estimate before it
@@ -142,10 +145,10 @@ Partition and top runs are the runs of the partition and top testbenches.
      - medium
      - Fixed. The split is 1.0% for the partition and 2.0% for the top in
        both limits, and the top is fed at bump sites on a 50 um pitch.
-     - sign-off ``ir`` at both levels, 0.63% and 0.60% in the partition
-       (run *Partition Fourth Layout*) and 1.74% and 1.40% in the top (run
-       *Top Level: Second Layout*), and the project's IR sum check, 2.67%
-       and 1.99% with the partition's third layout (same top run)
+     - sign-off ``ir`` at both levels, 0.82% and 0.56% in the partition
+       (run *Partition Fifth Layout*) and 1.75% and 1.41% in the top (run
+       *Top Level: Fourth Layout*), and the project's IR sum check, 2.571%
+       and 1.968% (same top run)
 
 Later findings
 ==============
@@ -207,8 +210,9 @@ A second review of the corrected architecture found these cases.
 Later changes
 =============
 
-The implementation changed the architecture in one place. The change is kept
-here with its reason and the runs that cover it.
+Before the first flat timing the implementation changed the architecture in
+one place. The change is kept here with its reason and the runs that cover
+it.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +224,10 @@ here with its reason and the runs that cover it.
      - fix
      - covered by
    * - DR-17
-     - The plan's refinement engine read rows 1 to 19 in order into a
-       five-row store per list. Every lane then chooses among five rows, and
-       the store holds 5 x 200 bits of search columns per list.
+     - The refinement engine as first specified read rows 1 to 19 in
+       order into a five-row store per list. Every lane then chooses among
+       five rows, and the store holds 5 x 200 bits of search columns per
+       list.
      - low
      - Changed. Rows are read once each in three chains (1, 5 .. 17, then
        19, 15 .. 3, then 2, 4 .. 18), in which a row pairs only with itself
@@ -243,9 +248,10 @@ one register at the south end to all eight partitions, misses setup into rows
 3 and 4 by up to 175.6 ps, and that ``rst_n`` into row 1 is over its outside
 budget. The job bus was therefore staged like the fill spine (J0, J1 and J2),
 dispatch now relies on the two buffer credits alone, and ``rst_n`` reaches
-every flip-flop through a chain of two registers. The failing cases below
-were found in this revision, each with its fix and the test or run that
-covers it.
+every flip-flop through a chain of two registers. The revision was given,
+with the requirements and the whole architecture, to a reviewer who had no
+part in it. The failing cases below are its findings, each with its fix and
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1

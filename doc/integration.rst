@@ -17,10 +17,12 @@ the time they have outside the block is fixed by the port budgets in the
 The delivered layouts are the partition's fifth (run *Partition Fifth
 Layout*) and the top's fourth, which was placed and routed on the
 partition's fifth-layout views (run *Top Level: Fourth Layout*). Both
-levels give SIGNOFF PASS in their recorded sign-off runs. Release 1.0 has
-not been made. It needs one ``make signoff`` from a clean checkout,
-and both layouts were built in the working checkout with each level's own
-``make`` targets. Every figure below names the run it comes from.
+levels give SIGNOFF PASS in their recorded sign-off runs, and flat timing
+of the pair passes in all eight contexts (run *Fourth Flat Timing*). Both
+layouts were built in the working checkout with each level's own ``make``
+targets. Release 1.0 has not been made. It still needs one ``make signoff``
+from a clean checkout and ``signoff run --release`` at both levels. Every
+figure below names the run it comes from.
 
 Clocks
 ======
@@ -32,13 +34,19 @@ two clocks together with zero skew at the pins and no synchronizer between
 them. Any skew that the SoC adds between the two pins therefore counts
 against the setup and hold uncertainty of every path between the domains.
 The AXI4-Lite ports are timed against ``aclk``, and every other functional
-port against ``clk``.
+port against ``clk``. The constraints drive every input, the clock ports
+included, with a ``BUFx2`` from an ideal edge and load every output with
+5 fF, so the block's timing assumes an edge at each pin no slower than
+such a driver gives.
 
 Each level builds its own tree. The top balances its own ``clk`` registers
 against the partitions' registers, and ``aclk`` against the ``clk``
 registers that exchange data with it. The table gives the insertion delays
-from the top's final clock report in run *Top Level: Fourth Layout*, which
+from the top's final clock report of run *Top Level: Fourth Layout*, which
 used the partition's fifth-layout views (run *Partition Fifth Layout*).
+``make top-final`` writes that report to
+``build/evc_inter/reports/final_clock.txt``, and the run record quotes only
+its SS figures.
 
 .. list-table::
    :header-rows: 1
@@ -104,24 +112,39 @@ stage S2, the collector and the collector's row 3 and row 4 stages. The
 whole core therefore enters and leaves reset two edges after the pin. The
 descriptor, fill and prediction handshakes drop at the second edge at which
 ``rst_n`` is sampled low, one edge before the logic behind them, and are
-released together with that logic. Take edge 0 as the first ``clk`` edge at
-which ``rst_n`` is sampled high again. The first descriptor or fill beat can
-then be taken at edge 3. The AXI slave holds its ready signals low while the
-core is in reset and takes its first access at the third ``aclk`` edge after
-edge 0. That is ``clk`` edge 5 when ``rst_n`` rises between two ``aclk``
-edges and edge 6 when it rises on an ``aclk`` edge. An access that the slave
-takes at the first ``aclk`` edge at which ``rst_n`` is low, or that it holds
-when ``rst_n`` falls, ends with SLVERR and is not performed, so software
-must repeat it after the reset. The *Junagadh-MC Specification*, section
-Reset chain, gives the whole sequence.
+released together with that logic.
+
+Take edge 0 as the first ``clk`` edge at which ``rst_n`` is sampled high
+again. The first transfer after a reset can then be taken at these edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - first accepted transfer
+   * - ``desc_*``, ``fill_*``
+     - ``clk`` edge 3. Note that ``fill_ready`` rises only once the first
+       job has been dispatched, at least 22 cycles after its descriptor.
+   * - AXI4-Lite after ``rst_n``, alone or with ``aresetn``
+     - the third ``aclk`` edge after edge 0, which is ``clk`` edge 5 when
+       ``rst_n`` rises between two ``aclk`` edges and edge 6 when it rises
+       on an ``aclk`` edge
+   * - AXI4-Lite after ``aresetn`` alone
+     - the second ``aclk`` edge at which ``aresetn`` is sampled high
+
+The AXI slave holds its ready signals low while the core is in reset, so an
+access offered then waits. An access that the slave takes at the first
+``aclk`` edge at which ``rst_n`` is low, or that it holds when ``rst_n``
+falls, ends with SLVERR and is not performed, so software must repeat it
+after the reset. The *Junagadh-MC Specification*, section Reset chain,
+gives the whole sequence.
 
 ``aresetn`` alone clears only the AXI slave, and the core goes on with its
-configuration. The slave then takes an access at the second ``aclk`` edge
-at which ``aresetn`` is sampled high. The two resets may be asserted
-together or alone and released in either order. The frame fetch unit must
-be reset with ``rst_n`` and the AXI4-Lite master with ``aresetn``.
-Motion-vector derivation and reconstruction must restart at a unit boundary
-after ``rst_n``, because units, jobs and tiles in flight are lost.
+configuration. The two resets may be asserted together or alone and
+released in either order. The frame fetch unit must be reset with
+``rst_n`` and the AXI4-Lite master with ``aresetn``. Motion-vector
+derivation and reconstruction must restart at a unit boundary after
+``rst_n``, because units, jobs and tiles in flight are lost.
 
 After ``rst_n`` the configuration has its reset values, and the block takes
 descriptors at once for a 7680 x 4320 picture with refinement and early
@@ -185,10 +208,12 @@ Test modes and scan
 The block has two modes. In ``func`` the SoC's test controller must hold
 ``scan_en`` and ``scan_mode`` low. In ``shift`` both are high and both clock
 ports run at 100 MHz with aligned edges, because the top's chains hold
-registers of both domains. ``scan_en`` selects the scan input of every scan
-flip-flop and enables every clock gate, and ``scan_mode`` opens the gates on
-the scan outputs, which stay at 0 in ``func``. Outside the block the scan
-ports have 30% of the 10 ns shift period.
+registers of both domains. ``scan_en`` selects the scan input of every
+scan flip-flop and enables every clock gate, and ``scan_mode`` opens the
+gates on the scan outputs, which stay at 0 in ``func``. Outside the block
+the scan ports have 30% of the 10 ns shift period. Only these two modes are
+constrained and signed off, so a capture cycle with ``scan_en`` low and
+``scan_mode`` high is not timed as a mode of its own.
 
 There are 36 chains. ``scan_in[4p+k]`` and ``scan_out[4p+k]`` are chain k
 of partition p (``u_part_p``), and bits 32 to 35 are the top's own four
@@ -229,8 +254,8 @@ each partition, therefore returns its pattern inverted. The order of the
 flip-flops in every chain is handed over in ``scan/evc_part_chains.txt`` and
 ``scan/evc_inter_chains.txt``. The project's scan shift check (*Junagadh-MC
 Project Checks*, section Scan shift) passes a pattern through each chain. It
-passed on the final netlists of both delivered layouts (run *Top Level:
-Fourth Layout*). The SRAMs are not in the
+passed on the final netlists of both delivered layouts (runs *Partition
+Fifth Layout* and *Top Level: Fourth Layout*). The SRAMs are not in the
 chains, and the registers beside them are.
 
 Pins
@@ -238,7 +263,9 @@ Pins
 
 Every signal pin of the block sits on the spine's south or north end, and
 every signal pin of a partition on its spine-facing edge. Pins are spread
-over every second track of their two layers, in the order given.
+over every second track of their two layers in the order given, from west
+to east on the block and from south to north on a partition, with every
+bus from bit 0 up and the ``axi_*`` ports sorted by name.
 
 .. list-table::
    :header-rows: 1
@@ -250,10 +277,10 @@ over every second track of their two layers, in the order given.
    * - ``evc_inter``
      - south, across the spine
      - M5 and M7
-     - from west to east: ``desc_*``, ``axi_*``, ``fill_valid``,
-       ``fill_ready``, ``fill_last``, ``fill_data[255:0]``, ``clk``,
-       ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``, ``scan_mode``,
-       ``scan_in``, ``scan_out``, ``fill_data[511:256]``
+     - ``desc_valid``, ``desc_ready``, ``desc_data``, ``axi_*``,
+       ``fill_valid``, ``fill_ready``, ``fill_last``, ``fill_data[255:0]``,
+       ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``, ``fill_data[511:256]``
    * - ``evc_inter``
      - north, across the spine
      - M5 and M7
@@ -266,11 +293,14 @@ over every second track of their two layers, in the order given.
    * - ``evc_part``
      - spine edge, middle 30 um
      - M4 and M6
-     - ``clk``, ``rst_n``, ``cfg_*``, ``stat_*``, scan, ``buf_free``
+     - ``clk``, ``rst_n``, ``cfg_et_en``, ``stat_et``, ``stat_busy``, the
+       scan pins in the order that ``flow/evc_part_config.tcl`` gives,
+       ``buf_free``
    * - ``evc_part``
      - spine edge, lower third
      - M4 and M6
-     - tile port, ``fill_data[511:256]``
+     - ``tile_valid``, ``tile_ready``, ``tile_last``, ``tile_data``,
+       ``fill_data[511:256]``
 
 The exact pin shapes, supply pins included, are in the LEF of each level,
 and ``make pictures`` shows the signal pins.
@@ -306,7 +336,9 @@ south-west corner and the first VSS bump at (41.522, 37.980) um, on the
 neighbouring strap. One VDD column runs 4 um west of each west partition's
 centre line and one 4 um east of each east partition's, because a
 partition's current gathers there. Sign-off feeds each bump as a 16 um pad
-along its strap (run *Top Level: Fourth Layout*).
+along its strap. ``make top-bumps`` writes these feed points from the M9
+straps into the top's sign-off configuration
+(``flow/evc_inter_bumps.tcl``).
 
 The static drop is at most 3% per rail from those bumps, and the SoC's own
 drop up to the bumps is outside that budget. Because a cell inside a
@@ -345,10 +377,12 @@ SRAM model
 The 64 window banks are the kit's ``fakeram_256x64``. Its views are an
 abstract LEF, a single Liberty view that is typical only, and no layout, so
 the SRAMs are empty cells in the GDS and must be replaced by real macros of
-the same footprint and pins. Every SRAM is counted at 3.5 mW, 224 mW in all.
-The partition's constraints derate the SRAM's cells by 10% both ways,
-because its view is typical only. All power, IR drop and SRAM timing
-figures above therefore rest on that model and are estimates.
+the same footprint and pins. For the static IR drop every SRAM is counted
+at 3.5 mW, 224 mW in all. The power figures come from the same Liberty view
+on the workload's activity. The partition's constraints derate the SRAM's
+cells by 10% both ways, because its view is typical only. All power, IR
+drop and SRAM timing figures above therefore rest on that model and are
+estimates.
 
 Building the views
 ==================
@@ -364,6 +398,18 @@ Every view is built by ``make`` from a checkout and the installed tools.
      - both levels from the RTL to GDS, then the sign-off command on each
        level (``build/signoff/evc_part`` and ``build/signoff/evc_inter``)
        and the project's own checks on the final netlists. It takes hours.
+       ``SIGNOFF_ARGS`` passes options such as ``--record`` to both sign-off
+       runs.
+   * - ``make part-gds part-views``
+     - the partition alone: final database, netlist and parasitics, GDS,
+       and the LEF and SS, TT and FF timing views that the top is built on
+   * - ``make top-final top-gds``
+     - the top on the partition's views: final database, netlist,
+       parasitics, final clock report and the merged GDS (its own LEF and
+       timing models come from ``make handoff``)
+   * - ``make own-checks``
+     - the project's own checks on both final databases (*Junagadh-MC
+       Project Checks*)
    * - ``make handoff``
      - the hand-off views of both levels from their final databases, each
        read back by the tool that consumes it, and a manifest
@@ -372,7 +418,8 @@ Every view is built by ``make`` from a checkout and the installed tools.
    * - ``make flat-timing``
      - flat timing of both levels' final netlists and parasitics together,
        in ``func`` and ``shift`` at SS and FF (run apart from ``make
-       signoff``)
+       signoff``), and with ``make flat-port-table`` the budget table of
+       every partition port bit
 
 ``make handoff`` writes into ``build/handoff/``. ``BUILD`` names the build
 folder that is read, ``HANDOFF_OUT`` the folder that is written and

@@ -743,16 +743,16 @@ Where requests meet
 Resets at the ports
 ===================
 
-No port takes a transfer while the logic behind it is in reset. The core
-and the partitions see ``rst_n`` through a chain of two registers, so they
-clear at the third edge at which ``rst_n`` is sampled low and leave reset
-two edges after the release. The ready and valid registers of the
-descriptor, fill and prediction ports are reset while either register of
-the chain is low. They clear at the second edge, one edge before the logic
-behind them, and are released with it. A transfer on the first or second
-edge at which ``rst_n`` is sampled low is lost, like every other state in
-flight. The minimum lengths of the resets, what each clears and the reset
-chain are in the *Junagadh-MC Specification*, section Resets.
+No port takes a transfer while the logic behind it is in reset. The core and
+the partitions see ``rst_n`` through a chain of two registers, so they clear
+at the third edge at which ``rst_n`` is sampled low and leave reset two edges
+after the release. The ready and valid registers of the descriptor, fill and
+prediction ports are reset while either of the chain's first two registers
+(``reset_south_q`` and ``reset_top_q``) is low. They clear at the second edge,
+one edge before the logic behind them, and are released with it. A transfer on
+the first or second edge at which ``rst_n`` is sampled low is lost, like every
+other state in flight. The minimum lengths of the resets, what each clears and
+the reset chain are in the *Junagadh-MC Specification*, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +809,9 @@ edges:
 Until then the AXI ready signals stay low, so an access offered during the
 reset or just after it waits rather than being refused. ``fill_ready``
 rises only once a job has been sent, which takes at least 22 cycles after
-a descriptor. After ``rst_n`` the
-configuration has its reset values, so the unit takes descriptors at once
-with ``CTRL.enable`` set and the picture size 7680 x 4320.
+a descriptor. After ``rst_n`` the configuration has its reset values, so the
+unit takes descriptors at once with ``CTRL.enable`` set and the picture size
+7680 x 4320.
 
 When ``aresetn`` is asserted during a write, the write is performed if the
 slave had already handed it to the ``clk`` domain, and is dropped otherwise.

@@ -7,16 +7,16 @@ targets of the *Junagadh-MC Specification* are not measured by it, and the
 scripts under ``scripts/`` cover them: the threshold-voltage mix, the fill
 latency to row 4, a four-state simulation of the resets, a shift through
 every scan chain, the static IR drop of both levels added per rail, flat
-timing across the hierarchy, and the floorplan targets. The floorplan
-check's fence-overlap test was seen to fail on the clock-tree database of
-run *Top Level: Staged RTL to Global Route*, whose S0 and collector row-1
-fences overlap.
+timing across the hierarchy, and the floorplan targets.
 
 Every script runs from the repository root, prints one line that starts with
 ``PASS`` or ``FAIL``, and exits non-zero on a failure. A check that cannot run
-(a missing netlist, tool or report, a crash or a time-out) fails. Each script
-has a ``--selftest`` option, which runs the check on a deliberately broken
-copy of its input under ``build/checks/`` and passes only if that copy fails.
+(a missing netlist, tool or report, a crash or a time-out) fails. Every check
+has a self-test that plants a fault and passes only if the check then fails.
+The Vt mix, fill latency, reset, scan shift and IR drop sum scripts take a
+``--selftest`` option. The self-tests of flat timing and of the floorplan
+check are the make targets ``flat-timing-test``, ``flat-port-table-test``
+and ``check-floorplan-test``.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,32 @@ The self-test writes three pairs of small reports: one within the limit,
 which must pass, one with a VDD sum of 3.1%, and one without a VSS figure,
 which must both fail.
 
+Floorplan
+=========
+
+``scripts/check_floorplan.tcl`` runs in OpenROAD on the database that
+``STAGE`` names and holds it to the flow's own settings. At both levels it
+checks the signal and supply layers, that every flip-flop is a scan
+flip-flop on exactly one chain from its ``scan_in`` port to the scan-out
+gate, and that the chains differ by one stage at most. In the partition it
+checks utilization (at placement only) and aspect, the eight banks (list 0 on the north edge,
+list 1 on the south, pins towards the spine with their channel clear) and
+the pin groups on the spine-facing edge. At the top it checks the eight
+partitions in their rows and orientations, the spine width, the channels,
+the keep-out (a hard placement blockage, obstructions on M1 to M7 and no
+instance inside), the ports at the spine's ends and every pipeline fence. A
+fence must hold its own stage, stay clear of the keep-out and overlap no
+other fence. That last test was seen to fail on the clock-tree database of
+run *Top Level: Staged RTL to Global Route*, whose S0 and collector row-1
+fences overlap.
+
+A port name without wildcards, such as ``scan_in[1]``, is taken literally,
+because a glob pattern reads its brackets as a character class. The
+self-test (``make check-floorplan-test``) writes a copy of the placed
+partition with a bank turned away from the spine, a wide pin moved into the
+middle of the edge and one scan link cut, with the flow's signal layers
+set to end at M7, and requires the check to report each of them.
+
 Flat timing
 ===========
 
@@ -289,6 +315,7 @@ Results
 The last complete run of these checks is the one in run *Top Level: Fourth
 Layout*, where ``make own-checks`` ran on the final netlists of the
 partition's fifth layout and the top's fourth layout, the delivered pair.
+Flat timing of the same pair ran on its own in run *Fourth Flat Timing*.
 
 .. list-table::
    :header-rows: 1
@@ -308,25 +335,31 @@ partition's fifth layout and the top's fourth layout, the delivered pair.
      - PASS
    * - fill latency
      - RTL, case ``workload``
-     - PASS, 5 cycles at worst over 544 row-4 beats
+     - PASS, 5 cycles at worst (544 row-4 beats were measured in run *Top
+       Level: Second Layout*)
    * - IR drop sum
      - both sign-off reports
      - PASS, 2.571% on VDD and 1.968% on VSS
    * - floorplan
      - both levels, at placement and at the final database
      - PASS
+   * - flat timing
+     - both final netlists with every copy's parasitics, ``func`` and
+       ``shift`` at SS and FF (run *Fourth Flat Timing*)
+     - PASS, worst setup +7.6 ps at SS and worst hold +7.0 ps at FF
 
 The first run of the floorplan check on these databases failed on the
 partition's scan pins, which the partition's pin list now gives bit by bit
-in the order of its fifth layout. The check matched such a name
-(``scan_in[1]``) as a glob pattern, whose brackets form a character class,
-so it took the scan pins for wide bus pins outside the outer thirds. It now
-takes a name without wildcards literally, and its self-test still fails on
-every planted fault.
+in the order of its fifth layout. The check read such a name
+(``scan_in[1]``) as a glob pattern and took the scan pins for wide bus pins
+outside the outer thirds. It now takes a name without wildcards literally,
+and its self-test still reports every planted fault.
 
 The first runs of the checks, on the placed databases and synthesized
-netlists that stood before the first layouts, gave the figures below. No
-run record holds them.
+netlists that stood before the first layouts, gave the figures below. The
+SLVT shares after synthesis are also in run *H_COLS Trial Synthesis*, and
+the partition's chains of 2,333 stages in run *Partition First Layout*. The
+other figures have no run record.
 
 .. list-table::
    :header-rows: 1

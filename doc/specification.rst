@@ -786,10 +786,11 @@ carries at most one beat a cycle, so the beats per area bound the top's
 cycles per area from below, whatever the partitions do. The bank-port column
 adds fill, 24 tile reads and writes and the horizontal reads at two and at
 three columns per list, and bounds one partition's cycles per area. It
-follows the plan's count of one port cycle for every two or three horizontal
-samples. As built, a row read feeds the columns for two cycles or more, so
-the ports are held for fewer cycles than the column counts, 225 rather than
-349 for a refined 16x16 job (see `Bank port schedule`_).
+counts one port cycle for every two or three horizontal samples, as the
+original port budget did. As built, a row read feeds the columns for two
+cycles or more, so the ports are held for fewer cycles than the column
+counts, 225 rather than 349 for a refined 16x16 job (see
+`Bank port schedule`_).
 
 .. list-table:: Demand per 16x16 area
    :header-rows: 1
@@ -858,8 +859,8 @@ flip-flops have no asynchronous reset, so no register of the design has one.
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles
-     - every ``clk``-domain register of the top and the partitions, the
-       configuration, status and counters
+     - every ``clk``-domain register of the top and the partitions that
+       takes a reset, among them the configuration, status and counters
      - the AXI slave
    * - ``aresetn``
      - ``aclk``
@@ -870,17 +871,19 @@ flip-flops have no asynchronous reset, so no register of the design has one.
 Reset chain
 -----------
 
-``rst_n`` reaches every flip-flop of the unit through two registers in
-series. The first, ``reset_south_q``, sits beside the pin at the south end of
-the spine. It feeds one register beside the partition pins of each row, which
-drives the ``rst_n`` pins of both partitions of that row, ``reset_top_q``,
-which drives the top's own logic in the south and middle of the spine, and
-``reset_north_q``, which drives the top's stages north of row 3. No net has
-to cross the whole spine to eight partitions and the top's logic in one
-cycle, and every flip-flop of the unit enters and leaves reset on the same
-edge. From ``reset_top_q`` alone, the reset ran the length of the spine into
-the clock-gate enables of J1, J2 and S2 and missed setup by 17.3 ps at SS
-(run *Top Level: Third Layout*), hence the north register.
+``rst_n`` reaches every ``clk``-domain flip-flop that takes a reset through
+two registers in series. The first, ``reset_south_q``, sits beside the pin at
+the south end of the spine and feeds six registers. Four of them, one beside
+the partition pins of each row, drive the ``rst_n`` pins of the two partitions
+of that row. ``reset_top_q`` drives the top's own logic in the south and
+middle of the spine, and ``reset_north_q`` drives the top's stages in the
+northern half. No net has to cross the whole spine to eight partitions and the
+top's logic in one cycle, and apart from the port handshakes described below,
+every flip-flop of the core enters and leaves reset on the same edge. With
+``reset_top_q`` alone, the reset ran the length of the spine into the
+clock-gate enables of J1, J2 and S2 and missed setup by 17.3 ps at SS (run
+*Top Level: Third Layout*), which is why the north stages have a register of
+their own.
 
 .. list-table::
    :header-rows: 1
@@ -890,8 +893,8 @@ the clock-gate enables of J1, J2 and S2 and missed setup by 17.3 ps at SS
      - drives
    * - ``reset_south_q``
      - south end, beside the ``rst_n`` pin
-     - the six registers below, and the port handshakes together with
-       ``reset_top_q``
+     - the six registers below, and the port handshakes and the core-up
+       register together with ``reset_top_q``
    * - ``reset_row1_q``
      - beside the pins of row 1
      - ``u_part_0`` and ``u_part_1``
@@ -916,20 +919,20 @@ the clock-gate enables of J1, J2 and S2 and missed setup by 17.3 ps at SS
        ``reset_south_q``
 
 With edge e the first rising edge of ``clk`` at which ``rst_n`` is sampled
-low, and L the reset's length in cycles, every flip-flop of the unit takes
-its reset value at edges e+2 to e+L+1. The chain delays the reset by two
+low, and L the reset's length in cycles, every flip-flop behind the chain
+takes its reset value at edges e+2 to e+L+1. The chain delays the reset by two
 cycles but does not shorten it, whatever the chain registers held before, so
 every flip-flop sees the length at the pin. The registers of the port
-handshakes (``desc_ready``, ``fill_ready``, ``pred_valid`` and
-``pred_last``) and the AXI slave's core-up register are reset while
-either chain register is low (``port_rst_n``, the AND of ``reset_south_q``
-and ``reset_top_q``). They therefore clear at edge e+1, one edge before the
-rest of the unit, so no port takes a transfer after edge e+1, and they are
-released at the same edge as the logic behind them. Transfers at edges e
-and e+1 are lost with the rest of the state in flight. The handshakes take
-the reset from the chain rather than from the pin, so that no path runs
-from the ``rst_n`` pin across the die. Taken from the pin, that path missed
-setup by 58.4 ps at SS (run *Top Level: Staged RTL to Global Route*).
+handshakes (``desc_ready``, ``fill_ready``, ``pred_valid`` and ``pred_last``)
+are reset while ``reset_south_q`` or ``reset_top_q`` is low (``port_rst_n``,
+the AND of the two), and the core-up register that the AXI slave reads samples
+the same signal. The handshakes therefore clear at edge e+1, one edge before
+the rest of the unit, so no port takes a transfer after edge e+1, and they are
+released at the same edge as the logic behind them. Transfers at edges e and
+e+1 are lost with the rest of the state in flight. The handshakes take the
+reset from the chain rather than from the pin, so that no path runs from the
+``rst_n`` pin across the die. Taken from the pin, that path missed setup by
+58.4 ps at SS (run *Top Level: Staged RTL to Global Route*).
 
 The release counts in the same way. With edge 0 the first edge at which
 ``rst_n`` is sampled high:
@@ -942,8 +945,8 @@ The release counts in the same way. With edge 0 the first edge at which
    * - 0
      - ``reset_south_q`` rises
    * - 1
-     - ``reset_top_q``, ``reset_north_q`` and the four row registers rise, the last edge at
-       which any flip-flop of the unit is held in reset
+     - ``reset_top_q``, ``reset_north_q`` and the four row registers rise,
+       the last edge at which any flip-flop of the unit is held in reset
    * - 2
      - every flip-flop of the unit runs, the core-in-reset flag of the AXI
        slave clears, and ``desc_ready`` and ``fill_ready`` can rise
@@ -960,8 +963,8 @@ The release counts in the same way. With edge 0 the first edge at which
 ``rst_n`` alone clears the whole core, and the configuration returns to its
 reset values. Jobs, windows and tiles in flight are lost, and the window
 banks keep stale data that no valid state refers to. The descriptor, fill
-and prediction ports do not transfer from the second edge at which it is
-sampled low until the chain releases the core. The fetch unit is reset with
+and prediction ports take no transfer after the second edge at which it is
+sampled low, until the chain releases the core. The fetch unit is reset with
 ``rst_n`` and restarts its stream at a job boundary.
 
 Minimum length
@@ -981,19 +984,19 @@ AXI slave during a core reset
 -----------------------------
 
 The AXI slave stays out of reset and takes a core-in-reset flag from the
-chain. The flag is set while the ``rst_n`` pin is low or the core-up
-register ``core_up_q`` is low. That register sits in the register file and
-samples ``port_rst_n``, so it falls at edge e+1 and rises at edge 2 after
-the release, when the register file has left reset. The pin covers the
-edges before it falls, so the flag is set from the first edge at which
-``rst_n`` is sampled low. While the flag is set the slave holds ``axi_awready``,
-``axi_wready`` and ``axi_arready`` low, so an access offered then waits, and
-none reaches a ``clk``-domain register. An access that the slave accepts at
-the first ``aclk`` edge at which ``rst_n`` is low, or that it holds when
-``rst_n`` falls, ends with SLVERR and is not performed. A read then returns
-0. Without the flag from the chain, an access taken in the first cycle after
-the release would reach the register file while it is still held in reset,
-be written and then cleared, or read reset values.
+chain. The flag is set while the ``rst_n`` pin is low or the core-up register
+``core_up_q`` is low. That register sits in the register file and samples
+``port_rst_n``, so it falls at edge e+1 and rises at edge 2 after the release,
+when the register file has left reset. The pin covers the edges before it
+falls, so the flag is set from the first edge at which ``rst_n`` is sampled
+low. While the flag is set the slave holds ``axi_awready``, ``axi_wready`` and
+``axi_arready`` low, so an access offered then waits, and none reaches a
+``clk``-domain register. An access that the slave accepts at the first
+``aclk`` edge at which ``rst_n`` is low, or that it holds when ``rst_n``
+falls, ends with SLVERR and is not performed. A read then returns 0. Without
+the flag from the chain, an access taken in the first cycle after the release
+would reach the register file while it is still held in reset, be written and
+then cleared, or read reset values.
 
 The slave raises its ready signals at the first ``aclk`` edge after edge 2,
 so an access offered in the first cycle after the release is taken at the
@@ -1004,23 +1007,25 @@ given in the *Junagadh-MC Interface Specification*, section Latencies.
 -----------------
 
 ``aresetn`` alone clears the AXI slave and its handshake with the register
-file, and nothing else. Jobs keep running with the configuration they had.
-Two ``aclk`` cycles let the slave's registers clear at the first edge and
-the ``clk``-side half of the handshake, which samples the slave on
-``aclk``-aligned edges, see an idle slave at the second. The slave raises its
-ready signals at the first ``aclk`` edge at which ``aresetn`` is sampled
-high, while the core is out of reset, and takes an access at the next.
+file, and nothing else. Jobs keep running with the configuration they had. Two
+``aclk`` cycles let the slave's registers clear at the first edge, and the
+register file, which samples the slave's request at every ``clk`` edge, drops
+its acknowledge one ``clk`` edge later, before the slave leaves reset. The
+slave raises its ready signals at the first ``aclk`` edge at which ``aresetn``
+is sampled high, while the core is out of reset, and takes an access at the
+next.
 
 Both resets
 -----------
 
 Both together clear everything, and the two may be released in either order.
 When they are released on the same edge, the release of ``rst_n`` sets the
-first accepted access, at ``clk`` edge 6. In the top, every clock gate whose
-registers take a reset is enabled while ``rst_n`` is low. The partition's
-gated registers hold data only and take no reset. What each port does during
-and after each reset is given in the *Junagadh-MC Interface Specification*,
-section Resets at the ports.
+first accepted access, at ``clk`` edge 6. In the top, every clock gate is also
+enabled while its chain register is low, so the gated data registers, which
+take no reset, load during the reset. The partition's gated registers hold
+data only and take no reset either. What each port does during and after each
+reset is given in the *Junagadh-MC Interface Specification*, section Resets at
+the ports.
 
 Clocking
 ========
@@ -1120,8 +1125,9 @@ SRAMs draw 224 mW, which is 1.03 W/mm2 over the top's outline. The model is
 typical-only, so this figure is an estimate. The whole unit's power is
 measured by sign-off on the activity of the top's workload run. It was
 630.6 mW at TT in run *Top Level: Second Layout*, of which one partition
-draws 77.0 mW in run *Partition Fourth Layout*. These are estimates for the
-same reason.
+draws 77.0 mW in run *Partition Fourth Layout*. The delivered pair gives
+634.6 mW and 77.3 mW (runs *Top Level: Fourth Layout* and *Partition Fifth
+Layout*). These are estimates for the same reason.
 
 The static drop is at most 3% per rail. The drop inside a partition and the
 drop in the top's grid down to the partition add, so the limit is shared. A
@@ -1166,29 +1172,28 @@ Top
 
 Partitions are placed in four rows, the west copy as drawn and the east copy
 mirrored about the vertical axis, with 10 um between rows and a 60 um spine
-between the columns. That is 2 x 171 + 60 = 402 um by 4 x 122 + 3 x 10 =
-518 um, and the top is about 410 x 530 um. With the larger partition the
-top's outline is 426.0 x 552.4 um (run *First Placement, Both Levels*). Partitions 0 and 1 form row 1 at
-the south end and partitions 6 and 7 row 4 at the north end. Even partitions
-are on the west side. Fill, descriptors, AXI4-Lite, clocks, resets and scan
-enter at the south end of the spine, and the prediction port leaves at the
-north end.
+between the columns. That is 2 x 171 + 60 = 402 um by 4 x 122 + 3 x 10 = 518
+um, and the top is about 410 x 530 um. With the larger partition the top's
+outline is 426.0 x 552.4 um (run *First Placement, Both Levels*). Partitions 0
+and 1 form row 1 at the south end and partitions 6 and 7 row 4 at the north
+end. Even partitions are on the west side. Fill, descriptors, AXI4-Lite,
+clocks, resets and scan enter at the south end of the spine, and the
+prediction port leaves at the north end.
 
 The SoC's keep-out is 25 x 25 um, centred on row 3, with its east side 5 um
 inside the spine's east edge. It blocks every signal layer. With the
 partitions centred in the planned outline it spans x = 205 to 230 um and y =
-318.5 to 343.5 um, with the spine from x = 175 to 235 um. In the built
-outline it spans x = 212.952 to 237.952 um and y = 333.658 to 358.658 um
-(run *Top Level: Second Layout*). The 30 um of spine
-west of it hold 833 M3, 625 M5 and 468 M7 vertical tracks. The through
-traffic at that latitude is the fill beat from S1 to S2 (514 wires), the job
-word from J1 to J2 (306 bits and two valid bits) and the tile path from the
-lower rows (163 wires), about 1,000 wires. That would fill over half the
-vertical tracks, so the top also crosses the partitions on M7, above their
-M6, which is how the buses pass the keep-out. The top routes signals on M1
-to M7, and M8 and M9 carry its power mesh, which lands on the partitions' M6
-straps. Channels between partitions hold no cells and are at most 10 um
-wide.
+318.5 to 343.5 um, with the spine from x = 175 to 235 um. In the built outline
+it spans x = 212.952 to 237.952 um and y = 333.658 to 358.658 um (run *Top
+Level: Second Layout*). The 30 um of spine west of it hold 833 M3, 625 M5 and
+468 M7 vertical tracks. The through traffic at that latitude is the fill beat
+from S1 to S2 (514 wires), the job word from J1 to J2 (306 bits and two valid
+bits) and the tile path from the lower rows (163 wires), about 1,000 wires.
+That would fill over half the vertical tracks, so the top also crosses the
+partitions on M7, above their M6, which is how the buses pass the keep-out.
+The top routes signals on M1 to M7, and M8 and M9 carry its power mesh, which
+lands on the partitions' M6 straps. Channels between partitions hold no cells
+and are at most 10 um wide.
 
 Budgets
 =======
@@ -1225,24 +1230,31 @@ Budgets
      - 0.5% and 1.5%
      - 1.0% and 2.0%
      - partition 0.63% on VDD and 0.60% on VSS (run *Partition Fourth
-       Layout*), top 1.74% and 1.40% (run *Top Level: Second Layout*)
+       Layout*), top 1.74% and 1.40% (run *Top Level: Second Layout*),
+       delivered pair 0.82% and 0.56% in the partition (run *Partition
+       Fifth Layout*) and 1.75% and 1.41% at the top (run *Top Level:
+       Fourth Layout*)
    * - SLVT share of cells, each level
      -
      - 25%
      - partition 8.3% after synthesis (run *H_COLS Trial Synthesis*),
-       2.7% in the partition and 6.0% in the top on the final netlists
-       (run *Top Level: Second Layout*)
+       2.7% in the partition and 6.0% in the top on the netlists of run
+       *Top Level: Second Layout*, 3.0% and 5.7% on the final netlists
+       (run *Top Level: Fourth Layout*)
    * - worst setup slack at SS, every mode
      -
      - 0 ps
      - partition +31.9 ps at sign-off (run *Partition Fourth Layout*), top
        -20.5 ps on the RTL before the revision (run *Top Level: Second
+       Layout*), delivered pair +26.8 ps in the partition (run *Partition
+       Fifth Layout*) and +7.6 ps at the top (run *Top Level: Fourth
        Layout*)
 
-The top's figures in this table come from its layout on the RTL before the
-job bus stages and the reset chain. Its final layout on the revised RTL,
-and flat timing of that layout with the partition's in all eight contexts,
-give the figures for this release.
+The delivered pair is the partition's fifth layout and the top's fourth,
+both on the revised RTL, and its figures close each row. The top's earlier
+figures come from its layout on the RTL before the job bus stages and the
+reset chain. Flat timing of the delivered pair passes in all eight contexts,
+in both modes at SS and FF (run *Fourth Flat Timing*).
 
 The cell limits are twice each level's estimate, because synthesis settings
 alone move the count by half. The first synthesis is compared with the
@@ -1368,14 +1380,18 @@ and the register responses. The runs are named in the design files
 The top's figures come from runs on the RTL with the job bus stages, the
 credit-only dispatch and the reset chain. The partition's RTL did not change
 with that revision, and its benches were run again with the same results.
-Two later changes came after these figures. The top's port handshakes now
-take their reset from the chain instead of the pin, and every run of the top
-testbench passes on that RTL. The partition's half-sequencer now registers
-only the three upper bits of a run's row count and ties the two low bits to
-1, which they always are. Synthesis had turned those two registers into
-flip-flops with a synchronous set, which the equivalence check could not
-match (``u_hseq.rows_left[1:0]``). The coverage and mutant figures of both
-levels were taken before these changes.
+Later changes to the top took the port handshakes' reset from the chain
+instead of the pin, gave the north stages their own reset register
+(``reset_north_q``) and took ``pred_ready`` out of the collector's data
+selects. The top's sign-off on that RTL gives the same bench and coverage
+figures and 93.3% of the mutants caught (run *Top Level: Fourth Layout*).
+The partition's half-sequencer now registers only the three upper bits of a
+run's row count and ties the two low bits to 1, which they always are.
+Synthesis had turned those two registers into flip-flops with a synchronous
+set, which the equivalence check could not match
+(``u_hseq.rows_left[1:0]``). The partition's coverage and mutant figures
+were taken before that change, and its sign-off on the changed RTL passes
+with every bench run (run *Partition Fifth Layout*).
 
 The partition's ``long_window`` run, and the turns of the top's ``affine``
 run that send the largest window (66 beats) and replay single-job units on
@@ -1396,8 +1412,9 @@ Surviving mutants that remain, and why:
   the fill-latency testbench, which looks inside the unit, while the
   mutant count runs the top testbench, which sees only the unit's ports.
 * ``drop_read`` in ``evc_inter_axi`` stuck at its inactive value. It changes
-  only when the SLVERR of a read cut by ``rst_n`` comes, and the interface
-  specification gives no latency for that response.
+  only when the SLVERR of a read cut by ``rst_n`` comes, and the
+  *Junagadh-MC Interface Specification* gives no latency for that
+  response.
 * Two mutants of ``evc_part_hseq`` (``started`` and ``job_start``) that no
   job sequence reaches, because a buffer is released before the next job's
   last run is set up. The sign-off command's proof gives up at this size, so
