@@ -377,9 +377,12 @@ SRAM model
 The 64 window banks are the kit's ``fakeram_256x64``. Its views are an
 abstract LEF, a single Liberty view that is typical only, and no layout, so
 the SRAMs are empty cells in the GDS and must be replaced by real macros of
-the same footprint and pins. For the static IR drop every SRAM is counted
-at 3.5 mW, 224 mW in all. The power figures come from the same Liberty view
-on the workload's activity. The partition's constraints derate the SRAM's
+the same footprint and pins. Sign-off adds the specification's 3.5 mW for
+every SRAM at full access rate to what the Liberty view gives on the
+workload's activity (2.83 mW), so each SRAM counts about 6.3 mW in the power
+and IR drop figures, 50.7 mW in a partition (run *Partition Fifth Layout*).
+Those figures are therefore above what 3.5 mW alone would give. The
+partition's constraints derate the SRAM's
 cells by 10% both ways, because its view is typical only. All power, IR
 drop and SRAM timing figures above therefore rest on that model and are
 estimates.

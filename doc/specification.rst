@@ -1122,7 +1122,10 @@ Each SRAM is counted at 3.5 mW. The kit's model of ``fakeram_256x64`` gives
 2.69 mW, and 3.5 mW allows 52 of the 74 inputs (64 data, 8 address, chip and
 write enable) to switch in every cycle, more than random data would. The 64
 SRAMs draw 224 mW, which is 1.03 W/mm2 over the top's outline. The model is
-typical-only, so this figure is an estimate. The whole unit's power is
+typical-only, so this figure is an estimate. Sign-off adds the 3.5 mW to the
+Liberty view's own figure for each SRAM (2.83 mW on the workload in run
+*Partition Fifth Layout*), so its power and IR drop figures count about
+6.3 mW per SRAM and lie above this budget. The whole unit's power is
 measured by sign-off on the activity of the top's workload run. It was
 630.6 mW at TT in run *Top Level: Second Layout*, of which one partition
 draws 77.0 mW in run *Partition Fourth Layout*. The delivered pair gives
