@@ -317,3 +317,35 @@ These points were also checked and hold:
 * A job sent in the cycle that a credit returns never writes a buffer
   earlier than four cycles after its release.
 * Scan shift is unaffected.
+
+Changes during closure
+======================
+
+Two later changes to the top altered the structure that the revision above
+describes. Both come from run *Top Level: Fourth Layout*, where the third
+layout's misses named them, and both were made in the RTL at commit c35fc4f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - change
+     - reason
+     - covered by
+   * - ``reset_north_q``, a register of the reset chain beside
+       ``reset_row4_q``, resets J1, J2, S2, the collector and its row 3 and
+       row 4 stages in place of ``reset_top_q``
+     - from ``reset_top_q`` alone the reset crossed the spine into the
+       clock-gate enables of J1, J2 and S2 and missed setup by 17.3 ps at
+       SS (run *Top Level: Third Layout*)
+     - top runs ``resets`` and ``reset_access``, the four-state reset check
+       on the final netlist, and sign-off of the fourth layout with no
+       reset path among the worst setup endpoints
+   * - the collector's entry selects follow from the entry count alone, and
+       ``pred_ready`` reaches only the two clock-gate enables and six control
+       flip-flops
+     - ``pred_ready`` selected the source of all 320 data flip-flops of the
+       collector's queue and missed setup by 9.1 ps at SS (run *Top Level:
+       Third Layout*)
+     - top runs ``backpressure`` and ``workload`` against the model's tiles,
+       and sign-off of the fourth layout
