@@ -156,7 +156,9 @@ own-checks: $(PART)/final.odb $(TOP)/final.odb
 	$(call openroad,evc_part,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
 	$(call openroad,evc_inter,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
 
-# Every level from a clean checkout to GDS, its sign-off run and the own checks
-signoff: part-signoff top-signoff own-checks
+# Every level from a clean checkout to GDS, its sign-off run and the own checks.
+# The own checks start only after both sign-off runs, because the IR sum reads their reports.
+signoff: part-signoff top-signoff
+	$(MAKE) own-checks
 
 .PHONY: own-checks signoff
