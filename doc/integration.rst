@@ -18,11 +18,11 @@ The delivered layouts are the partition's fifth (run *Partition Fifth
 Layout*) and the top's fourth, which was placed and routed on the
 partition's fifth-layout views (run *Top Level: Fourth Layout*). Both
 levels give SIGNOFF PASS in their recorded sign-off runs, and flat timing
-of the pair passes in all eight contexts (run *Fourth Flat Timing*). Both
-layouts were built in the working checkout with each level's own ``make``
-targets. Release 1.0 has not been made. It still needs one ``make signoff``
-from a clean checkout and ``signoff run --release`` at both levels. Every
-figure below names the run it comes from.
+of the pair passes in all eight contexts (run *Fourth Flat Timing*). These
+layouts are release 1.0: one ``make signoff`` from a clean clone rebuilt
+both byte for byte and gave SIGNOFF PASS with ``--release`` at both levels
+(run *Release 1.0: Clean Build*). Every figure below names the run it comes
+from.
 
 Clocks
 ======

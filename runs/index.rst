@@ -299,6 +299,26 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - n/a
      - n/a
      - *Fourth Flat Timing*
+   * - release 1.0, clean-clone ``make signoff`` with ``--release``
+     - ``evc_part``
+     - GDS, sign-off PASS
+     - +26.8 (sign-off)
+     - 0 (sign-off)
+     - +8.9 (sign-off)
+     - 0
+     - pass
+     - 8,184.8 (sign-off)
+     - *Release 1.0: Clean Build*
+   * - release 1.0, clean-clone ``make signoff`` with ``--release``
+     - ``evc_inter``
+     - GDS, sign-off PASS
+     - +7.6 (sign-off)
+     - 0 (sign-off)
+     - +8.0 (sign-off)
+     - 0
+     - pass
+     - 5,349.4 (sign-off)
+     - *Release 1.0: Clean Build*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -12,13 +12,16 @@ The assembled top, drawn from its final database (run *Top Level: Fourth
 Layout*): the eight partitions, the spine with its pipeline fences, the
 keep-out beside row 3, and the pins at the spine's ends.
 
-**Status.** Both levels give SIGNOFF PASS with `--record` in the working
-checkout: the partition's fifth layout (run *Partition Fifth Layout*) and
-the top's fourth layout, built on the partition's fifth-layout views (run
-*Top Level: Fourth Layout*, 29 checks pass). Flat timing of that pair
-passes in all eight contexts, in both modes at SS and FF (run *Fourth Flat Timing*). Release 1.0 has not been made: these layouts were built stage by
-stage in the working checkout, not by one clean-clone `make signoff`, and
-`signoff run --release` has not been run.
+**Status: release 1.0, signed off.** One `make signoff` from a clean
+clone of commit c2643e0 rebuilt both levels to GDS and gave SIGNOFF PASS
+with `--release` at both (run *Release 1.0: Clean Build*). Its databases
+are byte for byte those of the partition's fifth layout (run *Partition
+Fifth Layout*) and the top's fourth layout (run *Top Level: Fourth
+Layout*), so the figures below hold for the release. Flat timing of that
+pair passes in all eight contexts, in both modes at SS and FF (run *Fourth
+Flat Timing*). The release carries the git tag `v1.0`. It differs from
+c2643e0 only in documents, run records and the order in which `make
+signoff` starts the own checks.
 
 **RTL.** Frozen at commit 26c3559 and reopened for the reasons in the
 records *Second Flat Timing*, *Partition Fourth Layout*, *Top Level: Third
@@ -33,8 +36,11 @@ The partition's figures come from run *Partition Fifth Layout* (built with
 2339885). The top's come from run *Top Level: Fourth Layout* (layout stages
 with `make` at c35fc4f, the ECO rounds and finish at 88c5b69, sign-off with
 `--record` at 88c5b69). Flat timing comes from run *Fourth Flat Timing*.
-Records are in `runs/`, with the table in `runs/index.rst`. Power and IR
-drop rest on the SRAM's abstract model (3.5 mW each) and are estimates.
+The clean build at c2643e0 reproduced every one of them (run *Release
+1.0: Clean Build*). Records are in `runs/`, with the table in
+`runs/index.rst`. Power and IR drop rest on the SRAM's abstract model and
+are estimates. Sign-off counts each SRAM at its Liberty power (2.83 mW on
+the workload) plus the specification's 3.5 mW, about 6.3 mW in all.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -52,18 +58,22 @@ drop rest on the SRAM's abstract model (3.5 mW each) and are estimates.
 | clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | partition fifth, top fourth layout |
 | flat timing, 8 contexts | no negative slack | no negative slack in `func` or `shift` at SS and FF; worst port bit +21.5 ps setup and +12.3 ps hold, hold inside the copies +7.0 ps at the least | *Fourth Flat Timing* |
 | static IR drop | 1.0% partition, 2.0% top, 3% together | partition 0.82% (VDD) and 0.56% (VSS); top 1.75% and 1.41%; sum 2.57% and 1.97% | partition fifth, top fourth layout |
-| power, workload at TT | reported (SRAMs at 3.5 mW each) | partition 77.3 mW; unit 634.6 mW | partition fifth, top fourth layout |
+| power, workload at TT | reported (SRAMs at 3.5 mW each or more) | partition 77.3 mW; unit 634.6 mW | partition fifth, top fourth layout |
 | Vt mix | at most 25% SLVT | partition 3.0%, top 5.7% | `scripts/check_vt_mix.tcl` on the final netlists |
 | scan | every chain shifts | 4 partition chains, 36 at the top (with the partitions' 32) | `scripts/check_scan_shift.sh` on the final netlists |
 | sign-off, each level | SIGNOFF PASS | partition PASS (28 checks); top PASS (29 checks) | partition fifth, top fourth layout |
+| release build | SIGNOFF PASS from one clean-clone `make signoff` | both levels PASS with `--release` | *Release 1.0: Clean Build* |
 
 ## What is closed and what is open
 
 Closed:
-- Both levels' layouts in the working checkout: the partition's fifth layout
-  and the top's fourth layout on its views give SIGNOFF PASS with
-  `--record`, and the partition's views were written from its final
-  database one corner a session.
+- Release 1.0: one clean-clone `make signoff` at c2643e0 rebuilt both
+  levels byte for byte and gave SIGNOFF PASS with `--release` at both, and
+  the own checks pass in that clone (run *Release 1.0: Clean Build*).
+- Both levels' layouts: the partition's fifth layout and the top's fourth
+  layout on its views give SIGNOFF PASS with `--record`, and the
+  partition's views were written from its final database one corner a
+  session.
 - The top's last misses, each at its cause (run *Top Level: Fourth Layout*):
   the north stages' own reset register, the collector's data selects
   without `pred_ready`, the north edge's clock balanced for the route, the
@@ -82,19 +92,24 @@ Closed:
   manifest, and now runs that part in a subshell.
 
 Open:
-- Release 1.0: one clean-clone `make signoff` of both levels, `signoff run
-  --release` at both levels and the release commit are not done. A clean
-  clone at c35fc4f reproduced the partition's fifth layout through global
-  route (the same report); its routing was stopped to leave the memory to
-  the top's runs.
-- The cell counts miss the estimates of 26,000 and 14,000 (`runs/hcols_trial.rst`
-  gives the reasons); the sign-off size check passes.
+- The own checks in the clean build first failed on a race between the
+  IR sum and the top's sign-off run under `make -j2`, and were run again
+  in the same clone with `make own-checks`. `make signoff` now runs them
+  after both sign-off runs (run *Release 1.0: Clean Build*).
+- Thin margins stand at two places of the top: setup +7.6 ps at SS and
+  clock-pin slew 59.5 ps at TT against 60 ps (run *Top Level: Fourth
+  Layout*).
+- Flat timing and the hand-off views were made from the working
+  checkout's databases, which the clean build reproduced byte for byte, and
+  were not rebuilt in the clean clone.
+- The cell counts miss the estimates of 26,000 and 14,000 (run *H_COLS Trial
+  Synthesis* gives the reasons); the sign-off size check passes.
 - Uni-predicted affine units with 4x4 subblocks are cut into 8x8 jobs and stay
-  below full rate (specification, Throughput), and the per-sample affine
-  filter is not built (DR-6, specification, Known deviations from the
-  standard).
+  below full rate (*Junagadh-MC Specification*, section Throughput), and
+  the per-sample affine filter is not built (DR-6, *Junagadh-MC
+  Specification*, section Known deviations from the standard).
 - Mutants that survive the top's bench are listed with their reasons in the
-  specification (Verification).
+  *Junagadh-MC Specification*, section Verification.
 
 ## Building and testing
 
@@ -114,6 +129,12 @@ made with (front end 4, partition back end 8, top back end 12), because
 the tools repeat a result exactly only at the same count:
 
     make signoff
+
+The release build runs the two levels' sign-off with `--release` and lets
+the partition's sign-off run beside the top's layout. It took 5 hours on
+this 15-core machine (run *Release 1.0: Clean Build*):
+
+    make -j2 -k signoff SIGNOFF_ARGS=--release
 
 Flat timing of the assembled top in both modes at SS and FF, and its
 self-test on a cut partition SPEF:
