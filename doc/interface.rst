@@ -781,6 +781,14 @@ the reset chain are in the *Junagadh-MC Specification*, section Resets.
      - low from the third edge at which the top's ``rst_n`` is sampled low
      - unaffected
 
+The SLVERR response of a read cut by ``rst_n`` comes at most one ``aclk``
+cycle after the first ``aclk`` edge at which ``rst_n`` is low. A read that the
+slave holds at that edge, waiting or already handed to the ``clk`` domain,
+raises ``axi_rvalid`` at that edge. A read taken at that edge, or one waiting
+behind a write in progress, raises it at the next ``aclk`` edge. An earlier
+read response that still waits for ``axi_rready`` delays it to the ``aclk``
+edge after that response is taken.
+
 A partition's ``rst_n`` goes straight to its control registers, so its
 ``job_ready`` can be high in the first cycle after its reset ends.
 

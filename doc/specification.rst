@@ -1349,7 +1349,8 @@ and the register responses. The runs are named in the design files
        then invalid descriptors (pred 0, a width above 128)
    * - resets
      - each reset alone in mid-traffic and across AXI reads and writes in
-       each cycle, transfers offered while ``rst_n`` is low, an access in
+       each cycle, with the edge of the SLVERR of each read cut by
+       ``rst_n``, transfers offered while ``rst_n`` is low, an access in
        the first cycle after the release, and both resets together at
        minimum length, released in either order
    * - registers
@@ -1378,7 +1379,7 @@ and the register responses. The runs are named in the design files
    * - mutants (``signoff run --only mutants``), caught of those over all
        modules and of those in control logic
      - 28 of 30, 20 of 20
-     - 28 of 30, 18 of 20
+     - 28 of 30, 19 of 20
 
 The top's figures come from runs on the RTL with the job bus stages, the
 credit-only dispatch and the reset chain. The partition's RTL did not change
@@ -1388,6 +1389,10 @@ instead of the pin, gave the north stages their own reset register
 (``reset_north_q``) and took ``pred_ready`` out of the collector's data
 selects. The top's sign-off on that RTL gives the same bench and coverage
 figures and 93.3% of the mutants caught (run *Top Level: Fourth Layout*).
+The ``resets`` run then gained a check of the edge at which the SLVERR of a
+read cut by ``rst_n`` comes, which catches one more control mutant. The
+top's mutant figures in the table come from that bench, with coverage
+unchanged (run *Findings Bench*).
 The partition's half-sequencer now registers only the three upper bits of a
 run's row count and ties the two low bits to 1, which they always are.
 Synthesis had turned those two registers into flip-flops with a synchronous
@@ -1412,12 +1417,9 @@ Surviving mutants that remain, and why:
   costs power only, because every partition takes ``job_data`` with its own
   ``job_valid``. A check that the ``job_data`` pins of rows 2 to 4 hold
   between jobs, as stated under `Job bus`_, catches it. That check is in
-  the fill-latency testbench, which looks inside the unit, while the
-  mutant count runs the top testbench, which sees only the unit's ports.
-* ``drop_read`` in ``evc_inter_axi`` stuck at its inactive value. It changes
-  only when the SLVERR of a read cut by ``rst_n`` comes, and the
-  *Junagadh-MC Interface Specification* gives no latency for that
-  response.
+  the fill-latency testbench, which looks inside the unit. The mutant count
+  runs the top testbench, which the sign-off command holds to the unit's
+  ports, so the check cannot move there.
 * Two mutants of ``evc_part_hseq`` (``started`` and ``job_start``) that no
   job sequence reaches, because a buffer is released before the next job's
   last run is set up. The sign-off command's proof gives up at this size, so
