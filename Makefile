@@ -140,6 +140,7 @@ include flow/backend.mk
 include flow/backend_top.mk
 -include flow/flat.mk
 include flow/handoff.mk
+include flow/part_enable.mk
 
 # The project's own checks on the final netlists, for what sign-off does not measure
 own-checks: $(PART)/final.odb $(TOP)/final.odb
@@ -156,9 +157,31 @@ own-checks: $(PART)/final.odb $(TOP)/final.odb
 	$(call openroad,evc_part,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
 	$(call openroad,evc_inter,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
 
-# Every level from a clean checkout to GDS, its sign-off run and the own checks.
-# The own checks start only after both sign-off runs, because the IR sum reads their reports.
-signoff: part-signoff top-signoff
-	$(MAKE) own-checks
+# Flat timing of each top with the released partition, in all eight
+# contexts, and its per-bit table
+.PHONY: flat-release flat-part-enable
+flat-release: $(TOP)/final.odb $(PART)/final.odb
+	$(MAKE) flat-timing FLAT_TOP=$(TOP) FLAT_OUT=build/flat/release
+	$(MAKE) flat-port-table FLAT_OUT=build/flat/release FLAT_TABLE=build/flat_table/release.csv \
+	  FLAT_TABLE_RUN="$(TOP) with $(PART)"
 
-.PHONY: own-checks signoff
+flat-part-enable: $(PE)/final.odb $(PART)/final.odb
+	$(MAKE) flat-timing FLAT_TOP=$(PE) FLAT_OUT=build/flat/part_enable
+	$(MAKE) flat-port-table FLAT_OUT=build/flat/part_enable FLAT_TABLE=build/flat_table/part_enable.csv \
+	  FLAT_TABLE_RUN="$(PE) with $(PART)"
+
+# Every level from a clean checkout to GDS, release 1.1's ECO included: the
+# three sign-off runs, then flat timing of both tops and the own checks,
+# which read the sign-off reports. The ECO's stages start once the released
+# top's final database stands, beside that top's sign-off run.
+.PHONY: signoff signoff-runs signoff-checks own-checks
+signoff:
+	@$(MAKE) signoff-runs; runs=$$?; $(MAKE) signoff-checks; checks=$$?; \
+	  [ $$runs -eq 0 ] && [ $$checks -eq 0 ] || { echo "make signoff: sign-off runs $$runs, checks $$checks"; exit 1; }
+
+signoff-runs: part-signoff top-signoff pe-signoff
+
+signoff-checks: flat-release flat-part-enable own-checks own-checks-pe
+
+# Both sets of own checks write to the same folders, one after the other
+own-checks-pe: | own-checks

@@ -598,6 +598,11 @@ The registers are 32 bits wide at byte addresses, reached over AXI4-Lite on
      - RO
      - 0x00000000
      - refinements terminated early
+   * - 0x024
+     - ``PART_EN``
+     - RW
+     - 0x000000FF
+     - partitions that take jobs, below (release 1.1)
 
 The counters wrap at 2^32. A job's number is its position in dispatch order,
 counting from 0 after ``rst_n``, which is the value of ``JOB_COUNT`` just
@@ -671,6 +676,25 @@ before it is dispatched.
      - reserved
      - 0
 
+.. list-table:: ``PART_EN``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - reset
+     - meaning
+   * - 7:0
+     - part_en
+     - 0xFF
+     - bit p set: ``u_part_p`` takes jobs
+   * - 31:8
+     - reserved
+     - 0
+     - read as 0
+
+``PART_EN`` exists from release 1.1 on. In release 1.0 the address 0x024 is
+unmapped, so it reads as 0 and a write to it returns SLVERR.
+
 A ``fill_last`` mismatch is a beat with ``fill_last`` high before the job's
 last beat by the dispatcher's count, or a last beat without it. It sets
 ``fill_err``, and if ``fill_err`` was clear, ``ERR_JOB`` takes the job's
@@ -692,6 +716,42 @@ not performed returns SLVERR (0b10) and changes nothing. Bytes whose
 * A write to ``CTRL`` while ``STATUS.idle`` is 0 is performed only when bits
   2:1 of the value after the strobes equal their present value, so that
   ``CTRL.enable`` alone can always be changed.
+* A write to ``PART_EN`` is performed at any time unless ``part_en`` would be
+  0 after the strobes, so at least one partition always takes jobs. A write
+  with ``axi_wstrb[0]`` low leaves ``part_en`` as it is and is performed.
+
+Partition enable
+----------------
+
+``PART_EN`` leaves partitions out of dispatch, to map out a partition that
+failed production test, or to run a low-resolution stream on fewer
+partitions. A partition left out keeps its clock, reset and scan chains, and
+its clock gates stay off while it receives no job.
+
+* A value written to ``PART_EN`` applies from the next dispatch decision, at
+  the ``clk`` edge after the one at which the write is performed.
+* The dispatcher counts a partition's credits only while its bit is set, and
+  otherwise keeps its choice: a partition with both buffers free first, in
+  round-robin order. A partition whose bit is clear takes no new job.
+* Jobs that a partition already holds when its bit is cleared complete, and
+  their tiles leave in decode order with the rest, because the collector
+  follows the dispatch order.
+* Once a left-out partition has returned both of its buffer credits, the top
+  ignores its ``buf_free``, ``stat_busy`` and ``stat_et``. ``STATUS.idle``,
+  ``ET_COUNT`` and its credit count then stay as they are whatever those
+  outputs do, so a partition that fails with ``stat_busy`` stuck high cannot
+  hold ``STATUS.idle`` at 0. Until then its outstanding jobs count as before.
+* Setting a bit again returns the partition to dispatch at the next
+  decision, with its two credits.
+* ``part_en`` returns to 0xFF only while ``rst_n`` and ``aresetn`` are low
+  together, so a partition that software has mapped out stays out through
+  either reset alone. It is set at every ``clk`` edge at which both are seen
+  low: ``rst_n`` at the end of the core's reset chain, ``aresetn`` through a
+  register on ``aclk``. Both resets low together for two ``aclk`` cycles are
+  always enough.
+
+With n partitions enabled the unit delivers at best one refined bi-predicted
+16x16 job every 420/n cycles. This figure is reported, not a target.
 
 Where requests meet
 ===================
@@ -739,6 +799,14 @@ Where requests meet
      - Order free, as under `Handshakes`_.
    * - A fill beat with ``fill_last`` that disagrees with the count
      - The count wins, as under `Registers`_.
+   * - A ``PART_EN`` write performed at the ``clk`` edge at which a job is
+       assigned to a partition that the write leaves out
+     - The job goes to that partition and completes. The next decision uses
+       the new value.
+   * - A ``PART_EN`` write whose access ``rst_n`` cuts
+     - The response is SLVERR, and the write may already have been
+       performed, because ``rst_n`` alone does not clear ``PART_EN``.
+       Software reads ``PART_EN`` back after the reset.
 
 Resets at the ports
 ===================
@@ -788,6 +856,9 @@ raises ``axi_rvalid`` at that edge. A read taken at that edge, or one waiting
 behind a write in progress, raises it at the next ``aclk`` edge. An earlier
 read response that still waits for ``axi_rready`` delays it to the ``aclk``
 edge after that response is taken.
+
+``PART_EN`` keeps its value through ``rst_n`` alone and through ``aresetn``
+alone, as described under `Partition enable`_.
 
 A partition's ``rst_n`` goes straight to its control registers, so its
 ``job_ready`` can be high in the first cycle after its reset ends.

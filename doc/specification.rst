@@ -654,6 +654,19 @@ while either queue is full. The order queue fills only under long
 back-pressure on the prediction port, and eight windows waiting in the fill
 queue are already over 130 beats of work.
 
+From release 1.1 the register ``PART_EN`` can leave partitions out of
+dispatch. The dispatcher then counts a partition's credits only while its
+bit is set, so the preference and the round-robin order run over the enabled
+partitions alone. A partition left out still finishes the jobs it holds, and
+its credits keep counting until both are back. From then on its ``buf_free``,
+``stat_busy`` and ``stat_et`` are masked: a quiet flag per partition (bit
+clear and two credits) gates them ahead of the credit counter, the idle flag
+and the early-termination count, so a partition that fails with an output
+stuck active changes nothing. With n partitions enabled the unit delivers at
+best one refined bi-predicted 16x16 job every 420/n cycles, a figure that is
+reported and not a target. The register's rules are in the *Junagadh-MC
+Interface Specification*, section Partition enable.
+
 The collector takes one job at a time, from the partition at the head of the
 order queue, and the job ends when its last tile leaves the row-4 stage.
 Tiles land in a three-entry queue in front of the prediction port. The row
@@ -753,7 +766,11 @@ Configuration
 -------------
 
 Configuration registers are in the ``clk`` domain and are cleared only by
-``rst_n``. Picture size and the refinement enable are taken into each unit at
+``rst_n``, except ``PART_EN`` (release 1.1), which returns to 0xFF only while
+``rst_n`` and ``aresetn`` are low together. Its reset term takes ``rst_n``
+from ``reset_top_q`` and ``aresetn`` through one register on ``aclk``,
+because the ``aresetn`` port leaves only half of the ``aclk`` period after
+its input delay and so cannot reach a ``clk`` register directly. Picture size and the refinement enable are taken into each unit at
 intake, and the early-termination enable reaches the partitions through the
 spine registers. Configuration, apart from ``CTRL.enable``, can be written
 only while the unit is idle, so all partitions see one value for the whole of
@@ -961,7 +978,8 @@ The release counts in the same way. With edge 0 the first edge at which
 ---------------
 
 ``rst_n`` alone clears the whole core, and the configuration returns to its
-reset values. Jobs, windows and tiles in flight are lost, and the window
+reset values, except ``PART_EN`` in release 1.1, so that a partition mapped
+out by software takes no job when the fetch unit restarts. Jobs, windows and tiles in flight are lost, and the window
 banks keep stale data that no valid state refers to. The descriptor, fill
 and prediction ports take no transfer after the second edge at which it is
 sampled low, until the chain releases the core. The fetch unit is reset with
@@ -1007,7 +1025,8 @@ given in the *Junagadh-MC Interface Specification*, section Latencies.
 -----------------
 
 ``aresetn`` alone clears the AXI slave and its handshake with the register
-file, and nothing else. Jobs keep running with the configuration they had. Two
+file, and nothing else. In release 1.1 ``PART_EN`` keeps its value, like every
+configuration register. Jobs keep running with the configuration they had. Two
 ``aclk`` cycles let the slave's registers clear at the first edge, and the
 register file, which samples the slave's request at every ``clk`` edge, drops
 its acknowledge one ``clk`` edge later, before the slave leaves reset. The
@@ -1018,7 +1037,8 @@ next.
 Both resets
 -----------
 
-Both together clear everything, and the two may be released in either order.
+Both together clear everything, ``PART_EN`` included, and the two may be
+released in either order.
 When they are released on the same edge, the release of ``rst_n`` sets the
 first accepted access, at ``clk`` edge 6. In the top, every clock gate is also
 enabled while its chain register is low, so the gated data registers, which

@@ -13,16 +13,21 @@ $(PART_STAGES) $(PART_VIEWS): THREADS = $(BACKEND_THREADS)
 define eco
 $(call openroad,$(1),$(or $(3),eco)_extract,flow/eco.tcl,ECO_STEP=extract ECO_SOURCE=$(or $(2),route) ECO_NAME=$(or $(3),eco))
 $(call openroad,$(1),$(or $(3),eco)_repair,flow/eco.tcl,ECO_STEP=repair ECO_SOURCE=$(or $(2),route) ECO_NAME=$(or $(3),eco))
+$(call eco_route,$(1),$(or $(3),eco))
+endef
+
+# $(call eco_route,LEVEL,NAME): detailed route of NAME_repair.odb into NAME.odb
+define eco_route
 @for try in 1 2 3 4 5 6; do \
-  echo "openroad $(1) $(or $(3),eco)_route, try $$try"; \
-  ECO_STEP=route ECO_NAME=$(or $(3),eco) FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
-    -log build/$(1)/logs/$(or $(3),eco)_route_$$try.log flow/eco.tcl > build/$(1)/logs/$(or $(3),eco)_route_$$try.out 2>&1 && exit 0; \
-  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$(1)/logs/$(or $(3),eco)_route_$$try.out | awk '{print $$3}' | sort -u); \
-  [ -n "$$pins" ] || { tail -20 build/$(1)/logs/$(or $(3),eco)_route_$$try.out; exit 1; }; \
+  echo "openroad $(1) $(2)_route, try $$try"; \
+  ECO_STEP=route ECO_NAME=$(2) FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
+    -log build/$(1)/logs/$(2)_route_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_route_$$try.out 2>&1 && exit 0; \
+  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$(1)/logs/$(2)_route_$$try.out | awk '{print $$3}' | sort -u); \
+  [ -n "$$pins" ] || { tail -20 build/$(1)/logs/$(2)_route_$$try.out; exit 1; }; \
   echo "  no pin access at" $$pins; \
-  ECO_STEP=unblock ECO_NAME=$(or $(3),eco) ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
-    -log build/$(1)/logs/$(or $(3),eco)_unblock_$$try.log flow/eco.tcl > build/$(1)/logs/$(or $(3),eco)_unblock_$$try.out 2>&1 || \
-    { tail -20 build/$(1)/logs/$(or $(3),eco)_unblock_$$try.out; exit 1; }; \
+  ECO_STEP=unblock ECO_NAME=$(2) ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
+    -log build/$(1)/logs/$(2)_unblock_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_unblock_$$try.out 2>&1 || \
+    { tail -20 build/$(1)/logs/$(2)_unblock_$$try.out; exit 1; }; \
 done; echo "eco route: pins still without access after six tries"; exit 1
 endef
 

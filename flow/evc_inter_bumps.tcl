@@ -1,5 +1,6 @@
 # Feed points for sign-off's static IR: bump sites on the M9 straps, written
-# over the end of signoff/evc_inter.toml from its marker line on
+# over the end of a top's sign-off configuration (BUMPS_TOML, by default
+# signoff/evc_inter.toml) from its marker line on
 source flow/load.tcl
 read_db $out_dir/[expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "pdn"}].odb
 set block [ord::get_db_block]
@@ -58,7 +59,7 @@ foreach net {VDD VSS} shift {0 1} {
   lappend lines "sources.$net = \[" {*}$entries "\]"
 }
 
-set path signoff/evc_inter.toml
+set path [expr {[info exists ::env(BUMPS_TOML)] ? $::env(BUMPS_TOML) : "signoff/evc_inter.toml"}]
 set file [open $path]
 set text [read $file]
 close $file

@@ -1,19 +1,22 @@
 #!/usr/bin/env bash
 # Fill latency, top port to window-bank write in row 4, on the RTL (Verilator)
 #
-#   scripts/check_fill_latency.sh [CASE]        top case, workload by default
-#   scripts/check_fill_latency.sh --selftest    a copy of the RTL with one more fill stage must fail
+#   scripts/check_fill_latency.sh [--rtl DIR] [CASE]   top case, workload by default, on rtl/ or DIR
+#   scripts/check_fill_latency.sh --selftest           a copy of the RTL with one more fill stage must fail
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 limit=5
 selftest=0
 case_name=workload
-for arg in "$@"; do
-  case "$arg" in
+source_dir=rtl
+while [ $# -gt 0 ]; do
+  case "$1" in
     --selftest) selftest=1 ;;
-    *) case_name=$arg ;;
+    --rtl) source_dir=$2; shift ;;
+    *) case_name=$1 ;;
   esac
+  shift
 done
 
 fail() {
@@ -38,7 +41,8 @@ module ICGx1_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, outp
 endmodule
 CELL
 
-rtl_dir=rtl
+rtl_dir=$source_dir
+[ -d "$rtl_dir" ] || fail "no RTL folder $rtl_dir"
 if [ "$selftest" = 1 ]; then
   # One more register in front of every partition's fill writer
   rtl_dir=$out/broken_rtl

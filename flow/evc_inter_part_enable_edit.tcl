@@ -1,0 +1,499 @@
+# Partition enable: the gate-level edit of the released top's final database.
+# Every object is found by name from the start database; new cells go into
+# free sites near their logic and no start cell moves.
+source flow/load.tcl
+source flow/report.tcl
+source flow/evc_inter_fences.tcl
+set db [ord::get_db]
+
+proc report_edit {label} {
+  puts [format "edit %-8s setup WNS %6.1f ps  TNS %8.1f ps  hold WNS %6.1f ps  slew pins %3d  cap pins %3d  cells %d" \
+    $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [llength [[ord::get_db_block] getInsts]]]
+}
+
+read_db $pe_start_dir/final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corners { read_spef -corner $corner $pe_start_dir/final.spef }
+set ::clock_tree_built 1
+read_constraints
+foreach corner $corners { read_spef -corner $corner $pe_start_dir/final.spef }
+report_edit start
+
+# The edit is tracked by the global router, so that only the nets it
+# touches lose their wires
+remove_fillers
+set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
+global_route -start_incremental
+
+set start_cells {}
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] 1 }
+
+# Objects of the start database, by the name that synthesis gave them
+proc find_flop {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { error "edit: [llength $found] registers named $name" }
+  return [lindex $found 0]
+}
+
+proc output_of {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} { error "edit: [$inst getName] has no QN net" }
+  return $net
+}
+
+# A port's signal after its input buffers
+proc port_signal {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# New cells, each with an output net of its own name unless one is given.
+# A new cell starts on the start cell that it serves (anchor) and is moved
+# to the nearest free sites when the edit is legalized.
+set new_cells {}
+set anchor {}
+proc start_at {inst} {
+  global anchor
+  if {$anchor eq {}} return
+  $inst setLocation {*}[$anchor getLocation]
+  $inst setPlacementStatus PLACED
+}
+
+proc gate {master name pins {output {}}} {
+  global block db new_cells
+  if {![string match *_ASAP7_* $master]} { set master ${master}_ASAP7_75t_L }
+  set inst [odb::dbInst_create $block [$db findMaster $master] pe_$name]
+  start_at $inst
+  foreach {pin net} $pins { [$inst findITerm $pin] connect $net }
+  if {$output eq {}} { set output [odb::dbNet_create $block pe_${name}_out] }
+  [$inst findITerm Y] connect $output
+  lappend new_cells $inst
+  return $output
+}
+
+proc new_flop {name net_name} {
+  global block db new_cells
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $name]
+  start_at $inst
+  [$inst findITerm QN] connect [odb::dbNet_create $block $net_name]
+  lappend new_cells $inst
+  return $inst
+}
+
+# Registers of the start database
+set reset_top [output_of [find_flop reset_top_q]]
+set request [output_of [find_flop request]]
+set acknowledge [output_of [find_flop acknowledge]]
+set request_write [output_of [find_flop request_write]]
+set strobe0 [output_of [find_flop {request_strobe[0]}]]
+for {set bit 0} {$bit < 10} {incr bit} { set address($bit) [output_of [find_flop "request_address\[$bit\]"]] }
+for {set bit 0} {$bit < 8} {incr bit} { set data($bit) [output_of [find_flop "request_data\[$bit\]"]] }
+set ack_error [find_flop acknowledge_error]
+for {set bit 0} {$bit < 8} {incr bit} { set ack_data($bit) [find_flop "acknowledge_data\[$bit\]"] }
+for {set p 0} {$p < 8} {incr p} {
+  set busy($p) [find_flop "stat_busy_q\[$p\]"]
+  set et($p) [find_flop "u_regs.stat_et_q\[$p\]"]
+  set buf_free($p) [output_of [find_flop "u_dispatch.buf_free_q\[$p\]"]]
+  for {set bit 0} {$bit < 2} {incr bit} { set credit($p,$bit) [find_flop "u_dispatch.credit_q\[$p\]\[$bit\]"] }
+}
+
+# New registers, named as the patched synthesis names them: aresetn
+# sampled on aclk, and PART_EN on clk. The flops hold QN, so the nets
+# named _n carry the inverted values.
+foreach term [[port_signal aresetn] getITerms] {
+  if {[$term isOutputSignal]} { set anchor [$term getInst] }
+}
+set axi_reset [new_flop {axi_reset_n$_DFF_P_} pe_axi_reset_n_n]
+[$axi_reset findITerm D] connect [port_signal aresetn]
+for {set p 0} {$p < 8} {incr p} {
+  set anchor $credit($p,0)
+  set enable_flop($p) [new_flop [format {part_en\[%d\]$_SDFFE_PP1P_} $p] pe_part_en_n_$p]
+  set enable_n($p) [output_of $enable_flop($p)]
+}
+set axi_reset_n [output_of $axi_reset]
+
+# Common terms, beside the dispatcher that uses most of them. Inverted
+# register outputs: reset_top is high in reset.
+set anchor $credit(0,0)
+set active [gate INVx1 active [list A $reset_top]]
+set both_resets_n [gate NAND2x1 both_resets_n [list A $reset_top B $axi_reset_n]]
+
+# Address 0x024 is word 9 (bits 0 and 3 set, the rest clear), decoded
+# beside the response registers
+set anchor $ack_error
+set strobe0_true [gate INVx1 strobe0 [list A $strobe0]]
+set address_low [gate AND5x1 address_low [list A $address(1) B $address(2) C $address(4) D $address(5) E $address(6)]]
+set address_high [gate AND3x1 address_high [list A $address(7) B $address(8) C $address(9)]]
+set address_set [gate NOR2x1 address_set [list A $address(0) B $address(3)]]
+set select [gate AND3x1 select [list A $address_low B $address_high C $address_set]]
+
+# Write and read of PART_EN while the request is open and not yet answered
+set write_request [gate NOR2x1 write_request [list A $request B $request_write]]
+set write [gate AND3x1 write [list A $write_request B $acknowledge C $select]]
+set read_request [gate NOR2x1 read_request [list A $request B $reset_top]]
+set read [gate AND4x1 read [list A $read_request B $request_write C $acknowledge D $select]]
+
+# Value after the strobes, inverted, and the all-zero refusal
+for {set p 0} {$p < 8} {incr p} {
+  set written_n($p) [gate AO22x1 written_n_$p [list A1 $strobe0_true A2 $data($p) B1 $strobe0 B2 $enable_n($p)]]
+}
+set zero_low [gate AND4x1 zero_low [list A $written_n(0) B $written_n(1) C $written_n(2) D $written_n(3)]]
+set zero_high [gate AND4x1 zero_high [list A $written_n(4) B $written_n(5) C $written_n(6) D $written_n(7)]]
+set allowed [gate NAND2x1 allowed [list A $zero_low B $zero_high]]
+set load [gate AND2x2 load [list A $write B $allowed]]
+set load_n [gate INVx1 load_n [list A $load]]
+
+# PART_EN: set while both resets are low, else loaded by a performed write
+for {set p 0} {$p < 8} {incr p} {
+  set anchor $enable_flop($p)
+  set next_n [gate AO22x1 enable_next_n_$p [list A1 $load A2 $written_n($p) B1 $load_n B2 $enable_n($p)]]
+  [$enable_flop($p) findITerm D] connect [gate NAND2x1 enable_d_$p [list A $both_resets_n B $next_n]]
+  set enable($p) [gate INVx1 enable_$p [list A $enable_n($p)]]
+}
+
+# Read data: PART_EN on bits 7:0, which read as 0 at this address before
+for {set bit 0} {$bit < 8} {incr bit} {
+  set anchor $ack_data($bit)
+  set old [$ack_data($bit) findITerm D]
+  set old_net [$old getNet]
+  $old disconnect
+  $old connect [gate AO21x1 read_data_$bit [list A1 $read A2 $enable($bit) B $old_net]]
+}
+
+# Response: a PART_EN write is refused only when it would clear every bit.
+# The old decode answered every write to this address with SLVERR.
+set anchor $ack_error
+set old [$ack_error findITerm D]
+set old_net [$old getNet]
+$old disconnect
+$old connect [gate AND2x2 error [list A $old_net B [gate NAND2x1 performed_n [list A $active B $load]]]]
+
+# Dispatch. Each credit register's outputs pass a qualify gate that reads
+# a left-out partition's credits as 0 (its inverted outputs as 1), so the
+# choice, the job bus and the credit updates of the other partitions see
+# only enabled partitions. The scan path stays on the register's own
+# output: each SI load of that output, or the buffers serving it alone,
+# moves to a new net ahead of the gate.
+proc is_buffer {inst} { return [regexp {^(BUF|HB)} [[$inst getMaster] getName]] }
+
+proc scan_branches {net} {
+  set branches {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[[$term getMTerm] getName] eq "SI"} {
+      lappend branches $term
+    } elseif {[is_buffer $inst]} {
+      set inner_net [[$inst findITerm Y] getNet]
+      set inner [scan_branches $inner_net]
+      set loads {}
+      foreach load [$inner_net getITerms] { if {![$load isOutputSignal]} { lappend loads $load } }
+      if {[llength $loads] == 1 && $inner eq $loads} {
+        lappend branches $term
+      } else {
+        lappend branches {*}$inner
+      }
+    }
+  }
+  return $branches
+}
+
+set moved_scan 0
+set edited_nets {}
+for {set p 0} {$p < 8} {incr p} {
+  for {set bit 0} {$bit < 2} {incr bit} {
+    set flop $credit($p,$bit)
+    set shared [output_of $flop]
+    set raw [odb::dbNet_create $block pe_credit_${p}_${bit}_n]
+    set branches [scan_branches $shared]
+    [$flop findITerm QN] disconnect
+    [$flop findITerm QN] connect $raw
+    foreach term $branches {
+      lappend edited_nets [$term getNet]
+      $term disconnect
+      $term connect $raw
+      incr moved_scan
+    }
+    set anchor $flop
+    gate OR2x2 qualify_${p}_${bit} [list A $raw B $enable_n($p)] $shared
+    set credit_n($p,$bit) $raw
+  }
+}
+puts "edit: $moved_scan scan loads kept on the credit registers' own outputs"
+
+# A left-out partition's credit register keeps its own count: its buffer
+# returns count until it holds two credits, and no job is sent to it. Its
+# quiet flag then masks its status for the top.
+for {set p 0} {$p < 8} {incr p} {
+  set anchor $credit($p,0)
+  set c0 [gate INVx1 credit_${p}_0 [list A $credit_n($p,0)]]
+  set c1 [gate INVx1 credit_${p}_1 [list A $credit_n($p,1)]]
+  set returned [gate INVx1 buf_free_$p [list A $buf_free($p)]]
+  set quiet [gate AND3x1 quiet_$p [list A $enable_n($p) B $c1 C $credit_n($p,0)]]
+  set step [gate OA21x2 step_$p [list A1 $credit_n($p,1) A2 $c0 B $returned]]
+  set hold0 [gate AND2x2 hold_${p}_0 [list A $active B [gate XOR2x1 sum_${p}_0 [list A $c0 B $step]]]]
+  set carry [gate AND2x2 carry_$p [list A $c0 B $step]]
+  set hold1 [gate OR2x2 hold_${p}_1 [list A $reset_top B [gate XOR2x1 sum_${p}_1 [list A $c1 B $carry]]]]
+  foreach bit {0 1} hold [list $hold0 $hold1] {
+    set anchor $credit($p,$bit)
+    set old [$credit($p,$bit) findITerm D]
+    set old_net [$old getNet]
+    $old disconnect
+    # The select lies on the dispatcher's longest path (previous_q to
+    # credit_q, 21.9 ps of slack at SS in the released top), so it is SLVT
+    $old connect [gate AO22x1_ASAP7_75t_SL credit_d_${p}_$bit [list A1 $enable($p) A2 $old_net B1 $enable_n($p) B2 $hold]]
+  }
+
+  # Status of a quiet partition: no busy and no early termination
+  set anchor $busy($p)
+  set quiet_n [gate INVx1 quiet_n_$p [list A $quiet]]
+  foreach flop [list $busy($p) $et($p)] label {busy et} {
+    set anchor $flop
+    set old [$flop findITerm D]
+    set old_net [$old getNet]
+    $old disconnect
+    $old connect [gate AND2x2 ${label}_d_$p [list A $old_net B $quiet_n]]
+  }
+}
+puts "edit: [llength $new_cells] new cells"
+
+# Clock and scan enable of each new flop from the nearest start flop of its
+# clock: the new PART_EN flops join the leaf buffers of the dispatcher's
+# and the registers' flops, the aresetn sample those of the AXI slave
+proc nearest_flop {x y clocks} {
+  global start_flops
+  set best {}
+  set best_distance 1e30
+  foreach inst $start_flops {
+    if {[[[$inst findITerm CLK] getNet] getName] ni $clocks} continue
+    lassign [$inst getLocation] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc clock_nets {pattern} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+    dict set nets [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  return [dict keys $nets]
+}
+
+set new_set {}
+foreach inst $new_cells {
+  if {![$inst isPlaced]} { error "edit: no place for [$inst getName]" }
+  dict set new_set $inst 1
+}
+
+set start_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $new_set $inst]} { lappend start_flops $inst }
+}
+set core_clocks [clock_nets {^u_dispatch\.credit_q}]
+set bus_clocks [clock_nets {^(request|u_axi\.)}]
+foreach flop [concat [list $axi_reset] [lmap p {0 1 2 3 4 5 6 7} {set enable_flop($p)}]] {
+  lassign [$flop getLocation] x y
+  set clocks [expr {$flop eq $axi_reset ? $bus_clocks : $core_clocks}]
+  set neighbour [nearest_flop $x $y $clocks]
+  [$flop findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  puts "edit: [$flop getName] clocked from [[[$neighbour findITerm CLK] getNet] getName] beside [$neighbour getName]"
+}
+
+# Legalization of the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_set $inst] || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+fence_new_cells
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Scan: two PART_EN flops join each of the four chains, and the aresetn
+# sample one of the shorter ones, each between the two neighbours of its
+# chain that it lengthens least
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[regexp {^(BUF|INV|HB)} [[[$term getInst] getMaster] getName]]} {
+        lappend nets [[[$term getInst] getFirstOutput] getNet]
+      } elseif {[[$term getMTerm] getName] eq "SI"} {
+        lappend loads $term
+      }
+    }
+  }
+  return $loads
+}
+
+proc chain_flops {port} {
+  set flops {}
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {[llength [set next [scan_loads $net]]] == 1} {
+    set inst [[lindex $next 0] getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# The cheapest place in a chain: before flop index i (0 is the head)
+proc best_link {flop chain} {
+  set best {}
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    set before [lindex $chain [expr {$i - 1}]]
+    set after [lindex $chain $i]
+    set cost [expr {[distance $before $flop] + [distance $flop $after] - [distance $before $after]}]
+    if {$best eq {} || $cost < [lindex $best 1]} { set best [list $i $cost] }
+  }
+  return $best
+}
+
+set chain_ports {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend chain_ports "scan_in\[[expr {$scan_chain_base + $chain}]\]"
+}
+set offers {}
+foreach port $chain_ports {
+  set chain [chain_flops $port]
+  set chain_list($port) $chain
+  for {set p 0} {$p < 8} {incr p} {
+    lappend offers [list $p $port {*}[best_link $enable_flop($p) $chain]]
+  }
+}
+set placed_in {}
+set taken {}
+foreach offer [lsort -real -index 3 $offers] {
+  lassign $offer p port index cost
+  if {[dict exists $placed_in $p] || ([dict exists $taken $port] && [dict get $taken $port] >= 2)} continue
+  dict set placed_in $p [list $port $index]
+  dict incr taken $port
+}
+set shortest {}
+foreach port $chain_ports {
+  set length [llength $chain_list($port)]
+  if {$shortest eq {} || $length < [lindex $shortest 1]} { set shortest [list $port $length] }
+}
+set insertions {}
+dict for {p entry} $placed_in { lappend insertions [list $enable_flop($p) {*}$entry] }
+set port [lindex $shortest 0]
+lappend insertions [list $axi_reset $port [lindex [best_link $axi_reset $chain_list($port)] 0]]
+
+# Stitch ahead of the chain's flop at that index: it takes its scan input
+# from the new flop, which takes the old one
+foreach insertion $insertions {
+  lassign $insertion flop port index
+  set after [lindex $chain_list($port) $index]
+  set scan_in [$after findITerm SI]
+  set net [$scan_in getNet]
+  $scan_in disconnect
+  [$flop findITerm SI] connect $net
+  $scan_in connect [[$flop findITerm QN] getNet]
+  puts "edit: [$flop getName] in the chain of $port ahead of [$after getName]"
+}
+
+# Scan description of the edited chains
+set file [open $out_dir/reports/scan_chains.txt w]
+puts $file "# chain port flops, head first (each stage inverts: SDFH has QN only)"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set port [lindex $chain_ports $chain]
+  set flops [chain_flops $port]
+  puts $file "chain $chain $port [llength $flops]"
+  foreach inst $flops { puts $file "  [$inst getName]" }
+  puts "edit: chain $chain [llength $flops] flops"
+}
+close $file
+
+# Local timing repair on the start database's parasitics, the new nets
+# estimated from placement. A start cell may change its size or Vt only
+# within its footprint, so that none moves, and no start buffer is removed.
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner $pe_start_dir/final.spef }
+report_edit edit
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -skip_gate_cloning \
+  -skip_pin_swap -match_cell_footprint
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent \
+  -skip_buffer_removal -match_cell_footprint
+source flow/eco_scan_hold.tcl
+repair_scan_hold $eco_scan_hold_margin $eco_scan_hold_cell 4
+set_dont_use $hold_cells
+report_edit repair
+
+# The repair's new cells are legalized like the edit's
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+fence_new_cells
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Nets that the edit touched lose their wires: every net of a new cell,
+# and the nets that start cells' pins left or joined
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} { dict set new_set $inst 1 }
+}
+set new_cells [dict keys $new_set]
+set touched {}
+foreach inst $new_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net $edited_nets {
+  if {![$net isSpecial]} { dict set touched [$net getName] $net }
+}
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "edit: wires of $destroyed nets removed, [dict size $touched] nets touched"
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/reports/congestion_edit.rpt
+global_connect
+puts "edit: [llength $new_cells] cells added"
+write_db $out_dir/edit_repair.odb

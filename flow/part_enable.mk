@@ -1,0 +1,78 @@
+# Release 1.1: the partition enable as a functional ECO on the released top.
+# rtl/ and tb/ stay as released; the patches apply to a copy under build/.
+
+PE := build/evc_inter_part_enable
+PE_COPY := build/part_enable
+PE_PATCHES := $(sort $(wildcard eco/part_enable/*.patch))
+
+.PHONY: pe-copy pe-synth
+
+pe-copy: $(PE_COPY)/applied
+pe-synth: $(PE)/synth.v
+
+$(PE_COPY)/applied: $(PE_PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard tests/cases/*)
+	@rm -rf $(PE_COPY) && mkdir -p $(PE_COPY)
+	@cp -r rtl tb tests $(PE_COPY)/
+	@for patch in $(PE_PATCHES); do \
+	  patch -d $(PE_COPY) -p1 --quiet --no-backup-if-mismatch < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	@echo "patched copy: $(PE_PATCHES)" > $@
+
+$(PE)/synth.v: $(PE_COPY)/applied flow/synth.tcl flow/asap7.tcl flow/evc_inter_config.tcl flow/evc_inter_part_enable_config.tcl
+	$(call yosys,evc_inter_part_enable)
+
+# The edit of the released top's final database, with local repair, then
+# the detailed route of the touched nets, fill and GDS
+PE_THREADS ?= 12
+PE_DEPS := flow/evc_inter_part_enable_config.tcl flow/evc_inter_config.tcl constraints/evc_inter_func.sdc $(FLOW_COMMON)
+PE_STAGES := $(PE)/edit_repair.odb $(PE)/edit.odb $(PE)/final.odb
+
+$(PE_STAGES): THREADS = $(PE_THREADS)
+
+.PHONY: pe-edit pe-route pe-final pe-gds
+
+pe-edit: $(PE)/edit_repair.odb
+pe-route: $(PE)/edit.odb
+pe-final: $(PE)/final.odb
+pe-gds: $(PE)/final.gds
+
+$(PE)/edit_repair.odb: $(TOP)/final.odb $(TOP)/final.spef flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl \
+    flow/eco_scan_hold.tcl $(PE_DEPS)
+	$(call openroad,evc_inter_part_enable,edit,flow/evc_inter_part_enable_edit.tcl)
+
+$(PE)/edit.odb: $(PE)/edit_repair.odb flow/eco.tcl $(PE_DEPS)
+	$(call eco_route,evc_inter_part_enable,edit)
+
+$(PE)/final.odb: $(PE)/edit.odb flow/finish.tcl $(PE_DEPS)
+	$(call openroad,evc_inter_part_enable,finish,flow/finish.tcl)
+
+$(PE)/final.gds: $(PE)/final.odb $(PART)/final.gds flow/evc_inter_gds.py
+	@echo "klayout evc_inter_part_enable gds"
+	@klayout -zz -r flow/evc_inter_gds.py -rd design=evc_inter -rd def_file=$(PE)/final.def -rd out=$@ \
+	  -rd tech=$(TOP_KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)" \
+	  -rd black_boxes=fakeram_256x64 -rd blocks=evc_part > $(PE)/logs/gds.log 2>&1 || { tail -20 $(PE)/logs/gds.log; exit 1; }
+
+$(PE)/final.png: $(PE)/final.gds flow/picture.py
+	@klayout -zz -r flow/picture.py -rd gds=$< -rd layers=$(TOP_KIT)/KLayout/asap7.lyp -rd out=$@ -rd width=900
+
+# Sign-off of the ECO top with the released partition
+.PHONY: pe-signoff pe-bench own-checks-pe
+pe-signoff: $(PE)/final.gds
+	signoff run signoff/evc_inter_part_enable.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/evc_inter_part_enable
+
+# The patched copy's bench, lock and design checks, as CI runs them
+pe-bench: $(PE_COPY)/applied
+	signoff run signoff/evc_inter_part_enable.toml --only lock,design,bench --out build/signoff/ci_part_enable_bench
+
+# The project's own checks on the ECO top: the chains with their new
+# lengths, four-state reset and fill latency on the patched design, Vt mix,
+# the IR sum with the released partition, and the floorplan and scan
+# targets at the final database
+own-checks-pe: $(PE)/final.odb $(PE)/synth.v
+	tclsh scripts/check_vt_mix.tcl $(PE)/final.v
+	scripts/check_scan_shift.sh --netlist $(PE)/final.v --top evc_inter --chains $(PE)/reports/scan_chains.txt \
+	  --block-chains $(PART)/reports/scan_chains.txt --block-ports $(PART)/final.v
+	scripts/check_reset_x.sh --level top --top $(PE)/synth.v
+	scripts/check_fill_latency.sh --rtl $(PE_COPY)/rtl
+	python3 scripts/check_ir_sum.py --top build/signoff/evc_inter_part_enable/report.json
+	$(call openroad,evc_inter_part_enable,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)

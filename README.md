@@ -19,9 +19,9 @@ are byte for byte those of the partition's fifth layout (run *Partition
 Fifth Layout*) and the top's fourth layout (run *Top Level: Fourth
 Layout*), so the figures below hold for the release. Flat timing of that
 pair passes in all eight contexts, in both modes at SS and FF (run *Fourth
-Flat Timing*). The release carries the git tag `v1.0`. It differs from
-c2643e0 only in documents, run records and the order in which `make
-signoff` starts the own checks.
+Flat Timing*). Release 1.0 is commit 5fa3055, which carries no git tag. It
+differs from c2643e0 only in documents, run records and the order in which
+`make signoff` starts the own checks.
 
 **RTL.** Frozen at commit 26c3559 and reopened for the reasons in the
 records *Second Flat Timing*, *Partition Fourth Layout*, *Top Level: Third
