@@ -268,6 +268,36 @@ for {set p 0} {$p < 8} {incr p} {
 }
 puts "edit: [llength $new_cells] new cells"
 
+# Row 3's tile_valid of u_part_5 reached the collector through one AND
+# gate that drove all 25 loads of its take net over 97 um, so the copy used
+# 636.3 ps of its 620 ps outside share in flat timing (Fourth Flat Timing).
+# A buffer beside the gate now takes every load but the OR gate that joins
+# the two copies' takes, as u_part_4's gate already has.
+proc only_load {net} {
+  set loads {}
+  foreach term [$net getITerms] { if {![$term isOutputSignal]} { lappend loads $term } }
+  if {[llength $loads] != 1} { error "edit: [$net getName] has [llength $loads] loads" }
+  return [lindex $loads 0]
+}
+foreach copy {4 5} {
+  set take_gate($copy) [[only_load [[[$block findInst u_part_$copy] findITerm tile_valid] getNet]] getInst]
+  set take($copy) [[$take_gate($copy) findITerm Y] getNet]
+}
+set moved {}
+foreach term [$take(5) getITerms] {
+  if {[$term isOutputSignal]} continue
+  set joins 0
+  foreach other [[$term getInst] getITerms] { if {[$other getNet] eq $take(4)} { set joins 1 } }
+  if {!$joins} { lappend moved $term }
+}
+set anchor $take_gate(5)
+set take_buffered [gate BUFx4f take_5 [list A $take(5)]]
+foreach term $moved {
+  $term disconnect
+  $term connect $take_buffered
+}
+puts "edit: [llength $moved] loads of u_part_5's take net behind a buffer"
+
 # Clock and scan enable of each new flop from the nearest start flop of its
 # clock: the new PART_EN flops join the leaf buffers of the dispatcher's
 # and the registers' flops, the aresetn sample those of the AXI slave

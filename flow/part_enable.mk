@@ -52,8 +52,10 @@ $(PE)/final.gds: $(PE)/final.odb $(PART)/final.gds flow/evc_inter_gds.py
 	  -rd tech=$(TOP_KIT)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS)" \
 	  -rd black_boxes=fakeram_256x64 -rd blocks=evc_part > $(PE)/logs/gds.log 2>&1 || { tail -20 $(PE)/logs/gds.log; exit 1; }
 
-$(PE)/final.png: $(PE)/final.gds flow/picture.py
-	@klayout -zz -r flow/picture.py -rd gds=$< -rd layers=$(TOP_KIT)/KLayout/asap7.lyp -rd out=$@ -rd width=900
+# The block and the spine around the added cells, which are marked
+$(PE)/final.png: $(PE)/final.gds $(TOP)/final.def flow/evc_inter_part_enable_picture.py
+	@klayout -zz -r flow/evc_inter_part_enable_picture.py -rd gds=$< -rd layers=$(TOP_KIT)/KLayout/asap7.lyp \
+	  -rd start_def=$(TOP)/final.def -rd final_def=$(PE)/final.def -rd out=$@ -rd zoom_out=$(PE)/final_spine.png -rd width=900
 
 # Sign-off of the ECO top with the released partition
 .PHONY: pe-signoff pe-bench own-checks-pe
@@ -76,3 +78,19 @@ own-checks-pe: $(PE)/final.odb $(PE)/synth.v
 	scripts/check_fill_latency.sh --rtl $(PE_COPY)/rtl
 	python3 scripts/check_ir_sum.py --top build/signoff/evc_inter_part_enable/report.json
 	$(call openroad,evc_inter_part_enable,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
+
+# Hand-off views of the ECO top, with the released partition's: the
+# hand-off rules read a build folder whose evc_inter is the ECO top
+PE_BUILD := build/release_1_1
+PE_HANDOFF := build/handoff_part_enable
+
+.PHONY: handoff-part-enable
+handoff-part-enable: $(PE)/final.gds $(PE)/final.odb
+	@mkdir -p $(PE_BUILD)
+	@ln -sfn ../evc_part $(PE_BUILD)/evc_part
+	@ln -sfn ../evc_inter_part_enable $(PE_BUILD)/evc_inter
+	$(MAKE) handoff BUILD=$(PE_BUILD) HANDOFF_OUT=$(PE_HANDOFF) HANDOFF_RUN="$(HANDOFF_RUN_PE)"
+
+ifeq ($(BUILD),build)
+handoff: handoff-part-enable
+endif

@@ -98,7 +98,16 @@ Open:
   after both sign-off runs (run *Release 1.0: Clean Build*).
 - Thin margins stand at two places of the top: setup +7.6 ps at SS and
   clock-pin slew 59.5 ps at TT against 60 ps (run *Top Level: Fourth
-  Layout*).
+  Layout*). In the partition, the port registers' clock lies up to 49.0 ps
+  from the mean arrival at SS against the 50 ps limit (run *Partition Fifth
+  Layout*, `u_tileout.entry[0].odd[26]`). These 322 flip-flops of the tile
+  queue's entry 0 count as port registers because `tile_ready` reaches their
+  load select, and all sit behind one clock gate whose enable, from
+  `tile_ready`, was 27.5 ps short when the tree was built. The tree's
+  clock-gate step put three delay buffers ahead of that gate, which moved
+  the whole gated branch about 49 ps after the mean. In the final layout
+  the enable holds +65.2 ps at SS, so the step was larger than the final
+  layout needed.
 - Flat timing and the hand-off views were made from the working
   checkout's databases, which the clean build reproduced byte for byte, and
   were not rebuilt in the clean clone.
