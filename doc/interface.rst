@@ -742,7 +742,8 @@ its clock gates stay off while it receives no job.
   outputs do, so a partition that fails with ``stat_busy`` stuck high cannot
   hold ``STATUS.idle`` at 0. Until then its outstanding jobs count as before.
 * Setting a bit again returns the partition to dispatch at the next
-  decision, with its two credits.
+  decision, with the credits that it holds: both, once every job sent to it
+  has released its buffer.
 * ``part_en`` returns to 0xFF only while ``rst_n`` and ``aresetn`` are low
   together, so a partition that software has mapped out stays out through
   either reset alone. It is set at every ``clk`` edge at which both are seen
@@ -750,8 +751,10 @@ its clock gates stay off while it receives no job.
   register on ``aclk``. Both resets low together for two ``aclk`` cycles are
   always enough.
 
-With n partitions enabled the unit delivers at best one refined bi-predicted
-16x16 job every 420/n cycles. This figure is reported, not a target.
+With n partitions enabled, and the ports keeping up, the unit delivers a
+refined bi-predicted 16x16 job every 420/n cycles or faster, because each
+partition takes at most 420 cycles for one. This figure is reported, not a
+target.
 
 Where requests meet
 ===================
@@ -774,7 +777,8 @@ Where requests meet
    * - A counter read and a counted event in the same cycle
      - Order free. The value read is the count at one ``clk`` edge between
        the read's acceptance and its response.
-   * - A configuration write while ``STATUS.idle`` is 0
+   * - A write to ``PIC_SIZE``, or one to ``CTRL`` that changes bits 2:1,
+       while ``STATUS.idle`` is 0
      - Not performed, SLVERR, as under `Access rules`_.
    * - A configuration write performed on the same edge at which a unit's
        first beat is taken
@@ -842,7 +846,8 @@ the reset chain are in the *Junagadh-MC Specification*, section Resets.
    * - ``axi_bvalid``, ``axi_rvalid``
      - an access taken at the first ``aclk`` edge at which ``rst_n`` is
        low, or held in the slave when it falls, completes with SLVERR and is
-       not performed, and a read then returns 0
+       not performed, and a read then returns 0 (a ``PART_EN`` write may
+       already have been performed, as under `Where requests meet`_)
      - low, and the response of a transfer in progress is lost
    * - partition ``job_ready``, ``tile_valid``, ``buf_free``, ``stat_busy``,
        ``stat_et``

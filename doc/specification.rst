@@ -648,8 +648,8 @@ it takes the next after its previous choice in round-robin order. The choice
 spends the credit, and the job then sits for one cycle in the dispatcher's
 job register J0 with its partition's ``job_valid`` bit set. In that cycle it
 counts as taken. It is entered in two queues: the order queue of 32 entries,
-which the collector follows, and the fill queue of 8 entries, which steers
-the fill beats. At most one job is sent every two cycles. Dispatch waits
+which the collector follows, and the fill queue of 8 entries with its head
+register, which steers the fill beats. At most one job is sent every two cycles. Dispatch waits
 while either queue is full. The order queue fills only under long
 back-pressure on the prediction port, and eight windows waiting in the fill
 queue are already over 130 beats of work.
@@ -662,8 +662,8 @@ its credits keep counting until both are back. From then on its ``buf_free``,
 ``stat_busy`` and ``stat_et`` are masked: a quiet flag per partition (bit
 clear and two credits) gates them ahead of the credit counter, the idle flag
 and the early-termination count, so a partition that fails with an output
-stuck active changes nothing. With n partitions enabled the unit delivers at
-best one refined bi-predicted 16x16 job every 420/n cycles, a figure that is
+stuck active changes nothing. With n partitions enabled the unit delivers a
+refined bi-predicted 16x16 job every 420/n cycles or faster, a figure that is
 reported and not a target. The register's rules are in the *Junagadh-MC
 Interface Specification*, section Partition enable.
 

@@ -26,6 +26,8 @@ step place_and_early make ci-early THREADS="$threads"
 step vt_mix_part tclsh scripts/check_vt_mix.tcl build/evc_part/synth.v
 step vt_mix_top tclsh scripts/check_vt_mix.tcl build/evc_inter/synth.v
 step fill_latency scripts/check_fill_latency.sh
+step part_enable_synth make pe-synth
+step part_enable_bench make pe-bench
 step ir_sum_self_test python3 scripts/check_ir_sum.py --selftest
 
 if [ "$failed" -ne 0 ]; then
