@@ -349,3 +349,119 @@ layout's misses named them, and both were made in the RTL at commit c35fc4f.
        Third Layout*)
      - top runs ``backpressure`` and ``workload`` against the model's tiles,
        and sign-off of the fourth layout
+
+Release 1.1: partition enable
+=============================
+
+Chip integration asked, after release 1.0, for a way to leave partitions out
+of dispatch, to map out a partition that fails production test and to run
+low-resolution streams on fewer partitions. The change is a functional ECO
+on the released top, with the partition untouched. The plan of the change
+was given, with the requirements and the released design, to a reviewer who
+had no part in it. The failing cases below are its findings, each with its
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - With ``part_en`` in ``CTRL`` bits 15:8, a release 1.0 driver that
+       writes ``CTRL = 0x00000006`` with every strobe set to stop intake
+       puts 0 in ``part_en``. The write is refused, so ``CTRL.enable`` can
+       no longer always be changed. The released bench writes ``CTRL`` this
+       way.
+     - high
+     - Fixed. ``part_en`` moves to a register of its own, ``PART_EN`` at
+       0x024, bits 7:0, and ``CTRL`` keeps its release 1.0 meaning.
+     - the released top bench on the patched copy, where every run but
+       ``registers`` passes unchanged (that run expects 0x024 to be
+       unmapped; the ECO bench moves its probe to 0x028), and the ECO
+       bench's run ``ctrl_words`` (whole-word ``CTRL`` writes while
+       partitions are left out)
+   * - DR-22
+     - Bits 15:13 of the write data have no flip-flops in the released
+       netlist (they are allowed as unread inputs), so an edit of eight
+       flip-flops on ``CTRL`` cannot carry ``part_en[7:5]`` and fails
+       ``equiv``.
+     - medium
+     - Fixed by DR-21. ``PART_EN`` bits 7:0 take the slave's write data
+       bits 7:0, which have flip-flops.
+     - ``equiv`` of the ECO netlist against the patched synthesis
+   * - DR-23
+     - Eight flip-flops appended to one scan chain make the top's chains
+       1,308, 1,308, 1,308 and 1,317 long, which the floorplan and scan
+       check fails (spread over one).
+     - medium
+     - Fixed. Two new flip-flops join each of the four chains where it
+       passes nearest.
+     - the floorplan and scan check and the scan shift simulation on the
+       ECO top
+   * - DR-24
+     - ``u_part_0`` is mapped out and ``rst_n`` alone comes in mid-traffic.
+       ``part_en`` returns to 0xFF, the fetch unit restarts, and the first
+       job goes to ``u_part_0`` before software can write ``PART_EN``
+       again.
+     - medium
+     - Fixed. ``part_en`` is cleared only while both resets are low
+       together, so either reset alone keeps the map-out.
+     - the ECO bench's run ``part_resets`` (``rst_n`` alone and ``aresetn``
+       alone in mid-traffic with a partition left out, then both together),
+       and the own check ``scripts/check_part_quiet.sh``, which watches each
+       partition's ``job_valid``
+   * - DR-25
+     - A mapped-out partition with a fault that holds ``stat_busy`` high
+       keeps ``STATUS.idle`` at 0, so every ``PIC_SIZE`` write is refused
+       and software that waits for idle hangs. Its ``stat_et`` pulses still
+       count, and spurious ``buf_free`` pulses wrap its credit counter.
+     - medium
+     - Fixed. Once a left-out partition's credits are back at two, the top
+       ignores its ``buf_free``, ``stat_busy`` and ``stat_et``. Until then
+       its outstanding jobs count.
+     - the own check ``scripts/check_part_quiet.sh``, which forces a
+       left-out partition's outputs active after its last job (the sign-off
+       bench may not reach inside the unit), and the ECO bench's run
+       ``midstream`` (a left-out partition's held job still counts)
+
+Checked and held: a write at the edge of a dispatch (the job in J0
+completes); a partition left out while it holds jobs, credits or a window
+still being filled; re-enabling; a mask with one bit set; a write while
+busy; the all-zero guard with byte strobes; the ``aclk`` to ``clk`` path of
+the write; scan shift; fill latency and the ``fill_valid`` paths, which the
+edit does not touch.
+
+Changes during the ECO
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - change
+     - reason
+     - covered by
+   * - ``aresetn`` reaches the reset term of ``PART_EN`` through one new
+       flip-flop on ``aclk`` (``axi_reset_n``), so the edit adds nine
+       flip-flops, and one chain takes three of them
+     - the port's input delay is half of the ``aclk`` period, 1,000 ps, and
+       the next ``clk`` edge comes 1,000 ps after the ``aclk`` edge, so a
+       path from the pin into a ``clk`` register has no time left
+     - sign-off timing of the ECO top, and the floorplan and scan check
+       (chains of 1,310 and 1,311)
+   * - the select between the released credit update and a left-out
+       partition's own count sits at the D pin of each credit register
+     - the released credit logic reads the qualified credits, which are 0
+       for a left-out partition, so that partition's count is kept by
+       separate logic that reads the register itself
+     - ``equiv`` of the ECO netlist against the patched synthesis, and
+       sign-off timing (the select lies on the dispatcher's longest path)
+   * - a buffer on ``u_part_5``'s row-3 take net, which one AND gate drove
+       to 25 loads over 97 um
+     - ``tile_valid`` of ``u_part_5`` used 636.3 ps of its 620 ps outside
+       share in run *Fourth Flat Timing*
+     - flat timing of the ECO top

@@ -13,8 +13,8 @@ Every script runs from the repository root, prints one line that starts with
 ``PASS`` or ``FAIL``, and exits non-zero on a failure. A check that cannot run
 (a missing netlist, tool or report, a crash or a time-out) fails. Every check
 has a self-test that plants a fault and passes only if the check then fails.
-The Vt mix, fill latency, reset, scan shift and IR drop sum scripts take a
-``--selftest`` option. The self-tests of flat timing and of the floorplan
+The Vt mix, fill latency, reset, scan shift, IR drop sum and left-out
+partition scripts take a ``--selftest`` option. The self-tests of flat timing and of the floorplan
 check are the make targets ``flat-timing-test``, ``flat-port-table-test``
 and ``check-floorplan-test``.
 
@@ -46,6 +46,11 @@ and ``check-floorplan-test``.
      - ``make flat-timing`` (``scripts/flat_timing.tcl``)
      - setup and hold slack at least 0 in func and shift at SS and FF, with
        both netlists and every copy's parasitics read
+   * - partitions left out (release 1.1)
+     - ``scripts/check_part_quiet.sh [--rtl DIR]``
+     - no ``job_valid`` at a partition that ``PART_EN`` leaves out, through
+       either reset alone; a left-out partition's forced outputs leave
+       ``STATUS.idle``, ``ET_COUNT`` and dispatch as specified
    * - floorplan
      - ``STAGE=place`` or ``final`` with ``scripts/check_floorplan.tcl``
        (``make check-floorplan``, and both stages in ``make own-checks``)
@@ -100,6 +105,24 @@ also fails when the ``job_data`` pins of rows 2 and 3 (from J1) or of row 4
 The self-test copies the RTL to ``build/checks/`` and puts one more register
 in front of every partition's fill writer. Every row-4 beat then takes 6
 cycles, and the copy fails.
+
+Partitions left out
+===================
+
+The testbench ``tb/evc_inter_part_quiet_tb.sv``, which
+``eco/part_enable/quiet_tb.patch`` adds to the patched copy of release 1.1,
+runs that RTL in Verilator and watches every partition's pins. The sign-off
+command holds the top bench to the unit's ports, so these checks live here.
+It checks that a partition left out by ``PART_EN`` never sees ``job_valid``,
+also through ``rst_n`` alone and ``aresetn`` alone in mid-traffic, and that
+both resets together restore 0xFF. With a left-out partition's
+``stat_busy``, ``stat_et`` and ``buf_free`` forced active after it has
+returned both credits, ``STATUS.idle`` must rise, a ``PIC_SIZE`` write must
+be taken, ``ET_COUNT`` must count only the real pulses, and the partition,
+enabled again alone, must take exactly its two credits' worth of jobs. The
+self-test removes the ``stat_busy`` mask in a copy and must see the
+``quiet_busy`` run fail. The ECO's own checks run it with ``make
+own-checks-pe``.
 
 Resets
 ======

@@ -1445,6 +1445,63 @@ Surviving mutants that remain, and why:
   last run is set up. The sign-off command's proof gives up at this size, so
   they stay survivors.
 
+Release 1.1 bench
+-----------------
+
+The partition enable is tested on the patched copy of the RTL, with the top
+bench and its patch (``eco/part_enable/tb.patch``), in the design file
+``designs/evc_inter_part_enable.json``. The bench sees only the unit's ports,
+so it finds where a lone job went from the latency of its first tile, which
+is one cycle longer from rows 1 and 2 than from rows 3 and 4, and counts the
+jobs sent while the fill port is held. An exact check of each partition's
+``job_valid`` and the forced outputs of a left-out partition are in the
+project's own check ``scripts/check_part_quiet.sh``, because the sign-off
+command refuses a bench that reaches inside the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - workload, units8
+     - the released runs with ``PART_EN`` at its reset value
+   * - leave_out
+     - each partition left out alone from the start of a stream, with the
+       tiles in decode order, the counters and the row of each lone job
+   * - part_alone
+     - one partition enabled alone, then another
+   * - midstream, midstream_gaps
+     - ``PART_EN`` changed within a stream while left-out partitions hold
+       jobs and windows, re-enabling, random masks and refused zeros, with
+       random gaps and AXI ready in the second
+   * - part_en_writes
+     - reset value, reserved bits, a write of 0 refused as a whole word and
+       by strobes, a write with ``axi_wstrb[0]`` low, writes while busy
+   * - dispatch_edge
+     - a write moved one cycle at a time across a dispatch
+   * - part_resets
+     - ``rst_n`` alone and ``aresetn`` alone in mid-traffic with partitions
+       left out, accesses cut by ``rst_n``, both resets together
+   * - ctrl_words
+     - whole-word ``CTRL`` writes while partitions are left out
+   * - part7
+     - the workload three times with seven partitions enabled, printing
+       ``part7_cycles`` (no target)
+   * - affine_part
+     - an affine stream with two partitions left out, then lone jobs and the
+       largest window on every enabled partition
+
+Every run passes. The released bench passes on the patched copy except its
+``registers`` run, which expects 0x024 to be unmapped. Mutants and coverage
+on the patched copy give 28 of 30 and 19 of 20 caught, with the survivors
+listed below, and 99.8% of lines and 99.6% of branches. No mutant of that
+draw falls in the partition-enable logic, so each new run was also seen to
+fail on a copy of the RTL with one fault planted (``part_en`` ignored, a
+write of 0 taken, ``part_en`` cleared by either reset alone, a left-out
+partition's ``buf_free`` or ``stat_et`` ignored at once). These figures come
+from the working checkout's runs on the patched copy, recorded in run
+*Partition Enable ECO*.
+
 Known deviations from the standard
 ==================================
 

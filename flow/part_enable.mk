@@ -67,15 +67,16 @@ pe-bench: $(PE_COPY)/applied
 	signoff run signoff/evc_inter_part_enable.toml --only lock,design,bench --out build/signoff/ci_part_enable_bench
 
 # The project's own checks on the ECO top: the chains with their new
-# lengths, four-state reset and fill latency on the patched design, Vt mix,
-# the IR sum with the released partition, and the floorplan and scan
-# targets at the final database
+# lengths, four-state reset, fill latency and the left-out partitions' pins
+# on the patched design, Vt mix, the IR sum with the released partition,
+# and the floorplan and scan targets at the final database
 own-checks-pe: $(PE)/final.odb $(PE)/synth.v
 	tclsh scripts/check_vt_mix.tcl $(PE)/final.v
 	scripts/check_scan_shift.sh --netlist $(PE)/final.v --top evc_inter --chains $(PE)/reports/scan_chains.txt \
 	  --block-chains $(PART)/reports/scan_chains.txt --block-ports $(PART)/final.v
 	scripts/check_reset_x.sh --level top --top $(PE)/synth.v
 	scripts/check_fill_latency.sh --rtl $(PE_COPY)/rtl
+	scripts/check_part_quiet.sh --rtl $(PE_COPY)/rtl
 	python3 scripts/check_ir_sum.py --top build/signoff/evc_inter_part_enable/report.json
 	$(call openroad,evc_inter_part_enable,check_floorplan_final,scripts/check_floorplan.tcl,STAGE=final)
 
