@@ -488,7 +488,15 @@ Every partition port bit meets setup and hold in every copy, the closest
 being ``tile_valid`` of ``u_part_5`` at SS (+21.5 ps) and ``fill_data[220]``
 of ``u_part_3`` at FF (+12.3 ps). The outside share stays within its budget
 everywhere except that same ``tile_valid`` bit (636.3 ps against 620), whose
-partition side is fast enough to leave the slack above. One ``tile_last``
+partition side is fast enough to leave the slack above. The cause is on the
+top's side: in row 3 one AND gate takes ``u_part_5``'s ``tile_valid`` and
+drove all 25 loads of its take net over 97 um unbuffered (71.2 ps for the
+gate and 26.8 ps of wire at SS), where ``u_part_4``'s gate drives a buffer
+and one OR gate, and ``u_part_5``'s clock pin hangs 20 ps later on its
+branch of the row's trunk. Release 1.1's ECO puts a buffer beside that gate
+for every load but the OR gate, which a model of the two changed nets puts
+at 576 ps of outside share; flat timing of the ECO top, which would measure
+it, has not been run (run *Partition Enable ECO*). One ``tile_last``
 output of ``u_part_4`` uses less than the 0 ps outside minimum at FF
 (-4.8 ps) and still holds by 89.3 ps, because the top's capture register
 adds its own delay. The scan inputs have no setup check in ``func`` and

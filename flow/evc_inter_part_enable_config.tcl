@@ -7,3 +7,8 @@ set rtl_files [lsort [glob -nocomplain build/part_enable/rtl/*.sv]]
 # ECO: the released top's final database is the start
 set pe_start_dir build/evc_inter
 set finish_stage edit
+
+# Repair margin of the edit on placement estimates: the dispatcher's paths
+# read up to 30 ps worse once routed and extracted (setup +6.2 ps estimated,
+# -8.1 ps routed at the same place in the first trial)
+set pe_setup_margin 25

@@ -29,7 +29,7 @@ set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
 global_route -start_incremental
 
 set start_cells {}
-foreach inst [$block getInsts] { dict set start_cells [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set start_cells [$inst getName] [$inst getMaster] }
 
 # Objects of the start database, by the name that synthesis gave them
 proc find_flop {name} {
@@ -82,9 +82,9 @@ proc gate {master name pins {output {}}} {
   return $output
 }
 
-proc new_flop {name net_name} {
+proc new_flop {name net_name {master SDFHx1_ASAP7_75t_L}} {
   global block db new_cells
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] $name]
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   start_at $inst
   [$inst findITerm QN] connect [odb::dbNet_create $block $net_name]
   lappend new_cells $inst
@@ -110,7 +110,10 @@ for {set p 0} {$p < 8} {incr p} {
 
 # New registers, named as the patched synthesis names them: aresetn
 # sampled on aclk, and PART_EN on clk. The flops hold QN, so the nets
-# named _n carry the inverted values.
+# named _n carry the inverted values. A PART_EN bit drives nine loads at
+# the head of the dispatcher's longest paths, so its flop is the strongest
+# scan flop; at SDFHx1 its clock-to-output took 108 ps at SS and the routed
+# trial missed setup into job_j0_valid by 7.1 ps.
 foreach term [[port_signal aresetn] getITerms] {
   if {[$term isOutputSignal]} { set anchor [$term getInst] }
 }
@@ -118,7 +121,7 @@ set axi_reset [new_flop {axi_reset_n$_DFF_P_} pe_axi_reset_n_n]
 [$axi_reset findITerm D] connect [port_signal aresetn]
 for {set p 0} {$p < 8} {incr p} {
   set anchor $credit($p,0)
-  set enable_flop($p) [new_flop [format {part_en\[%d\]$_SDFFE_PP1P_} $p] pe_part_en_n_$p]
+  set enable_flop($p) [new_flop [format {part_en\[%d\]$_SDFFE_PP1P_} $p] pe_part_en_n_$p SDFHx4_ASAP7_75t_L]
   set enable_n($p) [output_of $enable_flop($p)]
 }
 set axi_reset_n [output_of $axi_reset]
@@ -132,7 +135,6 @@ set both_resets_n [gate NAND2x1 both_resets_n [list A $reset_top B $axi_reset_n]
 # Address 0x024 is word 9 (bits 0 and 3 set, the rest clear), decoded
 # beside the response registers
 set anchor $ack_error
-set strobe0_true [gate INVx1 strobe0 [list A $strobe0]]
 set address_low [gate AND5x1 address_low [list A $address(1) B $address(2) C $address(4) D $address(5) E $address(6)]]
 set address_high [gate AND3x1 address_high [list A $address(7) B $address(8) C $address(9)]]
 set address_set [gate NOR2x1 address_set [list A $address(0) B $address(3)]]
@@ -144,10 +146,16 @@ set write [gate AND3x1 write [list A $write_request B $acknowledge C $select]]
 set read_request [gate NOR2x1 read_request [list A $request B $reset_top]]
 set read [gate AND4x1 read [list A $read_request B $request_write C $acknowledge D $select]]
 
-# Value after the strobes, inverted, and the all-zero refusal
+# Value after the strobes, inverted, and the all-zero refusal, beside the
+# PART_EN flops: the register loop stays local, and the write data crosses
+# the spine once, on a path from aclk with a whole clk cycle
+set anchor $credit(0,0)
+set strobe0_true [gate INVx1 strobe0 [list A $strobe0]]
 for {set p 0} {$p < 8} {incr p} {
+  set anchor $enable_flop($p)
   set written_n($p) [gate AO22x1 written_n_$p [list A1 $strobe0_true A2 $data($p) B1 $strobe0 B2 $enable_n($p)]]
 }
+set anchor $credit(0,0)
 set zero_low [gate AND4x1 zero_low [list A $written_n(0) B $written_n(1) C $written_n(2) D $written_n(3)]]
 set zero_high [gate AND4x1 zero_high [list A $written_n(4) B $written_n(5) C $written_n(6) D $written_n(7)]]
 set allowed [gate NAND2x1 allowed [list A $zero_low B $zero_high]]
@@ -172,6 +180,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 
 # Response: a PART_EN write is refused only when it would clear every bit.
+# The gates sit beside the response register, which the load reaches once.
 # The old decode answered every write to this address with SLVERR.
 set anchor $ack_error
 set old [$ack_error findITerm D]
@@ -299,8 +308,11 @@ foreach term $moved {
 puts "edit: [llength $moved] loads of u_part_5's take net behind a buffer"
 
 # Clock and scan enable of each new flop from the nearest start flop of its
-# clock: the new PART_EN flops join the leaf buffers of the dispatcher's
-# and the registers' flops, the aresetn sample those of the AXI slave
+# clock. PART_EN launches into the paths that the credit registers capture,
+# so its flops join the leaf net that clocks most of those registers; at
+# the leaf of the dispatcher's other registers, 150 ps later at SS, it
+# missed setup by 22.5 ps once routed. The aresetn sample joins the AXI
+# slave's leaves.
 proc nearest_flop {x y clocks} {
   global start_flops
   set best {}
@@ -337,7 +349,11 @@ set start_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $new_set $inst]} { lappend start_flops $inst }
 }
-set core_clocks [clock_nets {^u_dispatch\.credit_q}]
+set credit_clocks {}
+for {set p 0} {$p < 8} {incr p} {
+  foreach bit {0 1} { dict incr credit_clocks [[[$credit($p,$bit) findITerm CLK] getNet] getName] }
+}
+set core_clocks [lindex [lsort -integer -decreasing -stride 2 -index 1 $credit_clocks] 0]
 set bus_clocks [clock_nets {^(request|u_axi\.)}]
 foreach flop [concat [list $axi_reset] [lmap p {0 1 2 3 4 5 6 7} {set enable_flop($p)}]] {
   lassign [$flop getLocation] x y
@@ -348,17 +364,23 @@ foreach flop [concat [list $axi_reset] [lmap p {0 1 2 3 4 5 6 7} {set enable_flo
   puts "edit: [$flop getName] clocked from [[[$neighbour findITerm CLK] getNet] getName] beside [$neighbour getName]"
 }
 
-# Legalization of the new cells alone
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_set $inst] || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+# Legalization of the new cells alone, inside the fence they lie in, with
+# every start cell locked
+proc legalize_new_cells {} {
+  global block start_cells
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  fence_new_cells
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
 }
-fence_new_cells
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+
+legalize_new_cells
 
 # Scan: two PART_EN flops join each of the four chains, and the aresetn
 # sample one of the shorter ones, each between the two neighbours of its
@@ -469,35 +491,105 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $file
 
-# Local timing repair on the start database's parasitics, the new nets
-# estimated from placement. A start cell may change its size or Vt only
-# within its footprint, so that none moves, and no start buffer is removed.
+# Local timing repair on the start database's parasitics, with every net
+# that the edit touched estimated from placement. Those nets are left out
+# of the parasitics that are read back: the start nets among them (the
+# write data, the credit outputs, the D nets) gained pins across the spine,
+# and their old extraction read them as short. A start cell may change its
+# size or Vt only within its footprint, so that none moves, and no start
+# buffer is removed.
+proc filtered_spef {source target skipped} {
+  set in [open $source]
+  set out [open $target w]
+  set skip_ids {}
+  set section header
+  set skipping 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "header" && $line eq "*NAME_MAP"} {
+      set section names
+    } elseif {$section eq "names" && [string match {\*PORTS*} $line]} {
+      set section body
+    } elseif {$section eq "names" && [regexp {^(\*\d+) (\S+)$} $line -> id name]} {
+      if {[dict exists $skipped $name]} { dict set skip_ids $id 1 }
+    }
+    if {[regexp {^\*D_NET (\*\d+) } $line -> id]} { set skipping [dict exists $skip_ids $id] }
+    if {!$skipping} { puts $out $line }
+    if {$skipping && $line eq "*END"} { set skipping 0 }
+  }
+  close $in
+  close $out
+  return [dict size $skip_ids]
+}
+
+set estimated {}
+foreach inst $new_cells {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set estimated [$net getName] 1 }
+  }
+}
+foreach net $edited_nets { dict set estimated [$net getName] 1 }
+set kept_spef $out_dir/edit_start.spef
+puts "edit: [filtered_spef $pe_start_dir/final.spef $kept_spef $estimated] touched nets estimated from placement"
 estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $pe_start_dir/final.spef }
+foreach corner $corners { read_spef -corner $corner $kept_spef }
 report_edit edit
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal -skip_gate_cloning \
+repair_timing -setup -setup_margin $pe_setup_margin -skip_last_gasp -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -match_cell_footprint
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent $hold_buffer_percent \
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $pe_setup_margin -max_buffer_percent $hold_buffer_percent \
   -skip_buffer_removal -match_cell_footprint
 source flow/eco_scan_hold.tcl
 repair_scan_hold $eco_scan_hold_margin $eco_scan_hold_cell 4
 set_dont_use $hold_cells
 report_edit repair
 
-# The repair's new cells are legalized like the edit's
-set locked {}
+# A start cell that the repair made wider keeps its place where the extra
+# width lies on sites free of other start cells, and gets its own size back
+# otherwise, because legalization would move it. New cells are legalized
+# around it next.
+set bucket_size [expr {5 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+    dict lappend buckets "$bx [expr {[$box yMin] / $bucket_size}]" $inst
+  }
+}
+proc overlaps {inst} {
+  global buckets bucket_size start_cells
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+    if {![dict exists $buckets "$bx [expr {[$box yMin] / $bucket_size}]"]} continue
+    foreach other [dict get $buckets "$bx [expr {[$box yMin] / $bucket_size}]"] {
+      if {$other eq $inst || [$other isBlock] || ![dict exists $start_cells [$other getName]]} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax] \
+          && [$other_box yMax] > [$box yMin]} { return 1 }
+    }
+  }
+  return 0
+}
+set kept 0
+set restored 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name] || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  if {![dict exists $start_cells $name]} continue
+  set old [dict get $start_cells $name]
+  if {[$inst getMaster] eq $old || [[$inst getMaster] getWidth] == [$old getWidth]} continue
+  if {[overlaps $inst]} {
+    $inst swapMaster $old
+    incr restored
+  } else {
+    incr kept
+  }
 }
-fence_new_cells
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+puts "edit: $kept wider start cells kept in place, $restored given their own size back"
+report_edit sized
+
+# The repair's new cells are legalized like the edit's
+legalize_new_cells
 
 # Nets that the edit touched lose their wires: every net of a new cell,
 # and the nets that start cells' pins left or joined
