@@ -319,6 +319,36 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - pass
      - 5,349.4 (sign-off)
      - *Release 1.0: Clean Build*
+   * - release 1.1 bench changes on the released RTL (mutants, coverage)
+     - ``evc_inter``
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - *Findings Bench*
+   * - ECO edit, first route (anchored cells, SDFHx1 on the late leaf)
+     - ``evc_inter_part_enable``
+     - ECO route
+     - -22.5
+     - not recorded
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - *Partition Enable ECO*
+   * - ECO edit, second route (credit leaf, write logic beside the flops)
+     - ``evc_inter_part_enable``
+     - GDS, sign-off FAIL (setup)
+     - -7.1 (sign-off)
+     - -7.1 (sign-off)
+     - +4.6
+     - 0
+     - 0
+     - 5,387.0 (sign-off)
+     - *Partition Enable ECO*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -5,6 +5,10 @@ main profile. It takes coding-unit descriptors and reference windows and
 returns bi-predicted 10-bit 4:2:0 samples as 4x4 tiles in decode order. It is
 built in ASAP7 for a 1.0 GHz core clock as eight copies of one hardened
 prediction partition (`evc_part`) around a spine of top logic (`evc_inter`).
+From release 1.1 a register, `PART_EN` at 0x024, leaves chosen partitions
+out of dispatch, to map out a partition that fails production test or to
+run low-resolution streams on fewer partitions. It is added to the released
+top as a functional ECO, and the partition is used as released.
 
 <img src="runs/img/evc_inter_fourth_layout.png" width="420" alt="evc_inter, fourth layout">
 
@@ -12,7 +16,25 @@ The assembled top, drawn from its final database (run *Top Level: Fourth
 Layout*): the eight partitions, the spine with its pipeline fences, the
 keep-out beside row 3, and the pins at the spine's ends.
 
-**Status: release 1.0, signed off.** One `make signoff` from a clean
+**Status: release 1.0 is signed off; release 1.1 is not yet released.**
+Release 1.1 adds `PART_EN` as a functional ECO on release 1.0's top: an
+RTL patch applied to a copy (`eco/part_enable/`), a gate-level edit of the
+released top's final database with local repair, a route of the touched
+nets only, and a sign-off configuration of its own
+(`signoff/evc_inter_part_enable.toml`) with a `[frozen]` table. The ECO was
+built in the working checkout (run *Partition Enable ECO*). Its netlist is
+proved equal to the patched synthesis, no start cell moved or was removed,
+and bench, gate simulation, coverage, the RTL proof and the own checks pass
+on it. That build missed setup by 7.1 ps at SS on one path from a `PART_EN`
+flip-flop, whose SDFHx1 took 108 ps to drive its nine loads. The committed
+edit uses SDFHx4 there; its route and sign-off had not finished when these
+figures were written. The release build of 1.1, one clean clone's
+`make signoff` that rebuilds release 1.0's levels, builds the ECO, runs the
+three sign-off runs, flat timing of both tops and the own checks, has not
+been run to its end: a clone of 5fa3055 built the partition to its views and
+the top to global route, and `make` resumes it in the same folder.
+
+**Release 1.0.** One `make signoff` from a clean
 clone of commit c2643e0 rebuilt both levels to GDS and gave SIGNOFF PASS
 with `--release` at both (run *Release 1.0: Clean Build*). Its databases
 are byte for byte those of the partition's fifth layout (run *Partition
@@ -67,6 +89,14 @@ the workload) plus the specification's 3.5 mW, about 6.3 mW in all.
 ## What is closed and what is open
 
 Closed:
+- Findings on release 1.0: `make signoff` now runs flat timing of each top
+  and its per-bit table after the sign-off runs, and fails when one fails
+  (`make flat-release` in the working checkout reproduced run *Fourth Flat
+  Timing* bit for bit); the SLVERR of a read cut by `rst_n` has its bound
+  in the interface specification and the bench checks it, which catches the
+  `drop_read` mutant (run *Findings Bench*); releases are named by commit;
+  the partition's port-register skew is listed below with its cause; and
+  the ECO buffers the net behind `tile_valid` of `u_part_5`.
 - Release 1.0: one clean-clone `make signoff` at c2643e0 rebuilt both
   levels byte for byte and gave SIGNOFF PASS with `--release` at both, and
   the own checks pass in that clone (run *Release 1.0: Clean Build*).
@@ -92,6 +122,16 @@ Closed:
   manifest, and now runs that part in a subshell.
 
 Open:
+- Release 1.1 is not released. Its last ECO build in the working checkout
+  missed setup by 7.1 ps at SS (run *Partition Enable ECO*); the committed
+  fix (SDFHx4 for the `PART_EN` flip-flops) was routed but not signed off.
+  Flat timing and the hand-off views of the ECO top were not run. The
+  release build (one clean clone's `make signoff`) stands at the top's
+  global route in its clone and resumes with `make`.
+- The J1 clock-gate mutant stays a survivor: a job-bus hold check in the
+  top bench catches it, but the sign-off command refuses a bench that
+  reaches inside the unit (run *Findings Bench*). The fill-latency own check
+  keeps that check.
 - The own checks in the clean build first failed on a race between the
   IR sum and the top's sign-off run under `make -j2`, and were run again
   in the same clone with `make own-checks`. `make signoff` now runs them
@@ -107,7 +147,7 @@ Open:
   clock-gate step put three delay buffers ahead of that gate, which moved
   the whole gated branch about 49 ps after the mean. In the final layout
   the enable holds +65.2 ps at SS, so the step was larger than the final
-  layout needed.
+  layout needed (traced in run *Partition Enable ECO*).
 - Flat timing and the hand-off views were made from the working
   checkout's databases, which the clean build reproduced byte for byte, and
   were not rebuilt in the clean clone.
@@ -127,21 +167,27 @@ The test command, which CI runs through `.ci/run`:
     make ci THREADS=8
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the partition through global placement with the
+checks at both levels, the patched copy's synthesis and the lock, design
+and bench checks of release 1.1's configuration, the partition through global placement with the
 floorplan check, the early sign-off runs of both levels, the model's own
 checks, the Vt-mix check, the fill-latency check and the IR-sum check's
 self-test. The last line counts the steps that passed.
 
-The whole build, every level from a clean checkout to GDS with its sign-off
-and the project's own checks, at the thread counts that the records were
+The whole build, every level from a clean checkout to GDS, release 1.1's
+ECO included, with the three sign-off runs, flat timing of both tops and the
+project's own checks on both, at the thread counts that the records were
 made with (front end 4, partition back end 8, top back end 12), because
 the tools repeat a result exactly only at the same count:
 
     make signoff
 
-The release build runs the two levels' sign-off with `--release` and lets
-the partition's sign-off run beside the top's layout. It took 5 hours on
-this 15-core machine (run *Release 1.0: Clean Build*):
+The release build runs the sign-off runs with `--release` and lets the
+partition's sign-off run beside the top's layout and the ECO's stages beside
+the top's sign-off. Release 1.0's two levels took 5 hours on this 15-core
+machine (run *Release 1.0: Clean Build*); the ECO adds about an hour and a
+half and flat timing of both tops about 70 minutes. The build stops and
+resumes by stage: a second `make signoff` in the same clone redoes only
+what changed.
 
     make -j2 -k signoff SIGNOFF_ARGS=--release
 
@@ -151,8 +197,9 @@ self-test on a cut partition SPEF:
     make flat-timing
     make flat-timing-test
 
-The hand-off views of both levels, each read back by the tool that
-consumes it, and the layout pictures from the final databases:
+The hand-off views of both levels, and of the ECO top under
+`build/handoff_part_enable`, each read back by the tool that consumes it,
+and the layout pictures from the final databases:
 
     make handoff
     make pictures
