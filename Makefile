@@ -179,9 +179,55 @@ signoff:
 	@$(MAKE) signoff-runs; runs=$$?; $(MAKE) signoff-checks; checks=$$?; \
 	  [ $$runs -eq 0 ] && [ $$checks -eq 0 ] || { echo "make signoff: sign-off runs $$runs, checks $$checks"; exit 1; }
 
-signoff-runs: part-signoff top-signoff pe-signoff
+# make signoff resumes where it stopped. Each of its steps leaves a stamp in
+# build/passed when it passes, and a later make signoff skips a step whose
+# stamp is newer than the databases it reads, the sign-off reports it reads,
+# and every file of rtl, tb, tests, model, constraints, designs, signoff,
+# eco, scripts and flow and this Makefile. A sign-off run's stamp carries
+# SIGNOFF_ARGS in its name, so a release build never takes the stamp of a
+# working run. Remove build/passed to run every step again.
+PASSED := build/passed
+empty :=
+space := $(empty) $(empty)
+PASS_TAG := $(if $(strip $(SIGNOFF_ARGS)),.$(subst $(space),_,$(strip $(subst --,,$(SIGNOFF_ARGS)))))
+PASS_SOURCES := Makefile $(wildcard rtl/* tb/* tests/cases/* model/* constraints/* designs/* signoff/* \
+  eco/part_enable/* scripts/* flow/*)
+# $(call passed,TARGET): run TARGET in make, and stamp it when it passes
+# (a line of its own, which make -n prints and does not run)
+define passed
+@$(MAKE) $(1)
+@mkdir -p $(PASSED) && touch $@
+endef
 
-signoff-checks: flat-release flat-part-enable own-checks own-checks-pe
+signoff-runs: $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/top-signoff$(PASS_TAG) $(PASSED)/pe-signoff$(PASS_TAG)
+
+signoff-checks: $(PASSED)/flat-release $(PASSED)/flat-part-enable $(PASSED)/own-checks $(PASSED)/own-checks-pe
+
+$(PASSED)/part-signoff$(PASS_TAG): $(PART)/final.gds $(PART)/final.odb $(PASS_SOURCES)
+	$(call passed,part-signoff)
+
+$(PASSED)/top-signoff$(PASS_TAG): $(TOP)/final.gds $(TOP)/final.odb $(TOP)/reports/final_clock.txt $(PART_VIEWS) $(PASS_SOURCES)
+	$(call passed,top-signoff)
+
+$(PASSED)/pe-signoff$(PASS_TAG): $(PE)/final.gds $(PE)/final.odb $(PE)/synth.v $(PART_VIEWS) $(PASS_SOURCES)
+	$(call passed,pe-signoff)
+
+$(PASSED)/flat-release: $(TOP)/final.odb $(PART)/final.odb $(PASS_SOURCES)
+	$(call passed,flat-release)
+
+$(PASSED)/flat-part-enable: $(PE)/final.odb $(PART)/final.odb $(PASS_SOURCES)
+	$(call passed,flat-part-enable)
+
+# The IR sums read the sign-off reports
+$(PASSED)/own-checks: $(PART)/final.odb $(TOP)/final.odb build/signoff/evc_part/report.json \
+    build/signoff/evc_inter/report.json $(PASS_SOURCES)
+	$(call passed,own-checks)
+
+$(PASSED)/own-checks-pe: $(PE)/final.odb $(PE)/synth.v build/signoff/evc_inter_part_enable/report.json \
+    $(PASS_SOURCES) | $(PASSED)/own-checks
+	$(call passed,own-checks-pe OWN_CHECKS_ALONE=1)
 
 # Both sets of own checks write to the same folders, one after the other
+ifndef OWN_CHECKS_ALONE
 own-checks-pe: | own-checks
+endif

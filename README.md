@@ -187,7 +187,11 @@ the top's sign-off. Release 1.0's two levels took 5 hours on this 15-core
 machine (run *Release 1.0: Clean Build*); the ECO adds about an hour and a
 half and flat timing of both tops about 70 minutes. The build stops and
 resumes by stage: a second `make signoff` in the same clone redoes only
-what changed.
+what changed. Each sign-off run, flat-timing run and set of own checks that
+passes leaves a stamp in `build/passed` (a sign-off run's with its
+`SIGNOFF_ARGS` in the name), and is skipped while the stamp is newer than
+the databases and reports that it reads and every source file; remove
+`build/passed` to run them all again.
 
     make -j2 -k signoff SIGNOFF_ARGS=--release
 
