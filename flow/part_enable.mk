@@ -22,7 +22,9 @@ $(PE)/synth.v: $(PE_COPY)/applied flow/synth.tcl flow/asap7.tcl flow/evc_inter_c
 	$(call yosys,evc_inter_part_enable)
 
 # The edit of the released top's final database, with local repair, then
-# the detailed route of the touched nets, fill and GDS
+# the detailed route of the touched nets, fill and GDS. The edit also reads
+# the released top's final.spef, which the finish stage writes with
+# final.odb, its only target.
 PE_THREADS ?= 12
 PE_DEPS := flow/evc_inter_part_enable_config.tcl flow/evc_inter_config.tcl constraints/evc_inter_func.sdc $(FLOW_COMMON)
 PE_STAGES := $(PE)/edit_repair.odb $(PE)/edit.odb $(PE)/final.odb
@@ -36,7 +38,7 @@ pe-route: $(PE)/edit.odb
 pe-final: $(PE)/final.odb
 pe-gds: $(PE)/final.gds
 
-$(PE)/edit_repair.odb: $(TOP)/final.odb $(TOP)/final.spef flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl \
+$(PE)/edit_repair.odb: $(TOP)/final.odb flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl \
     flow/eco_scan_hold.tcl $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,edit,flow/evc_inter_part_enable_edit.tcl)
 
@@ -53,7 +55,7 @@ $(PE)/final.gds: $(PE)/final.odb $(PART)/final.gds flow/evc_inter_gds.py
 	  -rd black_boxes=fakeram_256x64 -rd blocks=evc_part > $(PE)/logs/gds.log 2>&1 || { tail -20 $(PE)/logs/gds.log; exit 1; }
 
 # The block and the spine around the added cells, which are marked
-$(PE)/final.png: $(PE)/final.gds $(TOP)/final.def flow/evc_inter_part_enable_picture.py
+$(PE)/final.png: $(PE)/final.gds $(TOP)/final.odb flow/evc_inter_part_enable_picture.py
 	@klayout -zz -r flow/evc_inter_part_enable_picture.py -rd gds=$< -rd layers=$(TOP_KIT)/KLayout/asap7.lyp \
 	  -rd start_def=$(TOP)/final.def -rd final_def=$(PE)/final.def -rd out=$@ -rd zoom_out=$(PE)/final_spine.png -rd width=900
 
