@@ -129,8 +129,8 @@ after the mean. On the final layout the enable holds +65.2 ps at SS (the
 partition alone in OpenSTA), so the step was larger than the final layout
 needed. The partition is released and is not changed.
 
-Results
--------
+Second route
+------------
 
 The second route (SDFHx1 for the ``PART_EN`` flip-flops) was signed off in
 the working checkout with ``signoff run signoff/evc_inter_part_enable.toml
@@ -213,6 +213,50 @@ fill latency (5 cycles), the left-out partitions' bench (8 runs), Vt mix
 (5.8% SLVT) and the floorplan and scan targets at the final database.
 
 
+
+Third route
+-----------
+
+The committed edit (SDFHx4 for the ``PART_EN`` flip-flops) was built in the
+working checkout with ``make pe-gds`` at commit ed16885 (edit and route at
+12 threads): the edit took 2.5 minutes and the route of the touched nets 25
+minutes, in one try, with 0 violations left. The flow's report after finish:
+
+.. code-block:: text
+
+   cells                             38936
+   SLVT cells                         2272   5.8%
+   setup WNS ps (SS)                  12.1
+   hold WNS ps (FF)                    4.6
+   worst setup endpoints
+      slack levels bufs  unit                 endpoint                                startpoint
+       12.1     26    7  u_expand             u_expand.small16_q$_SDFFE_PP1P_/D       u_expand.state_q[2]$_SDFFE_PN0P_/QN
+       14.3     25    6  u_expand             u_expand.small4_q$_SDFFE_PP1P_/D        u_expand.state_q[2]$_SDFFE_PN0P_/QN
+
+The worst setup paths are now released paths of ``u_expand``; no path of
+the edit is among the twenty worst. ``signoff run ... --only frozen`` on
+this database gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 186 s
+   cells_added=331 cells_removed=0 cells_resized=39 cells_moved=0 nets_rerouted=767
+
+The 39 resized cells are the 37 Vt swaps and 2 widenings of local repair.
+``scripts/def_net_changes.py`` on the start and final DEF that sign-off
+wrote (``frozen/start.def`` and ``frozen/final.def`` of that run) counts
+331 new nets, 128 start nets whose connections the edit changed, and 311
+start nets with the same connections whose wires differ (sign-off's own
+count, 767, differs from the sum of 770 by its own rule for a net). The
+detailed router moved segments of those 311 nets to make room for the new
+wires and pins: the moved segments of 293 of them lie within 10 um of an
+added cell, 298 within 20 um, and the rest beside new nets that cross the
+spine (the farthest 169 um from an added cell). So the route did not keep
+every other wire as it was. No option of the detailed router that holds
+the existing wires fixed was tried. The goal on ``nets_rerouted`` (at most
+850) is the sum of the edit's 128 start nets, one new net for each cell
+that the ``cells_added`` goal allows (354), and the router's moves bounded
+at 368, the 311 seen and about a fifth more.
 
 Not checked
 -----------
