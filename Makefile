@@ -171,21 +171,23 @@ flat-part-enable: $(PE)/final.odb $(PART)/final.odb
 	  FLAT_TABLE_RUN="$(PE) with $(PART)"
 
 # Every level from a clean checkout to GDS, release 1.1's ECO included: the
-# three sign-off runs, then flat timing of both tops and the own checks,
-# which read the sign-off reports. The ECO's stages start once the released
-# top's final database stands, beside that top's sign-off run.
+# three sign-off runs, flat timing of both tops and the own checks. Each
+# step starts as soon as what it reads stands: the ECO's stages once the
+# released top's final database does, flat timing of a top once its final
+# database does, and the own checks of a top once its sign-off run (whose
+# report the IR sum reads) has passed. make signoff fails when a step fails.
 .PHONY: signoff signoff-runs signoff-checks own-checks
-signoff:
-	@$(MAKE) signoff-runs; runs=$$?; $(MAKE) signoff-checks; checks=$$?; \
-	  [ $$runs -eq 0 ] && [ $$checks -eq 0 ] || { echo "make signoff: sign-off runs $$runs, checks $$checks"; exit 1; }
+signoff: signoff-runs signoff-checks
+	@echo "make signoff: every sign-off run, flat-timing run and own check passed"
 
 # make signoff resumes where it stopped. Each of its steps leaves a stamp in
 # build/passed when it passes, and a later make signoff skips a step whose
-# stamp is newer than the databases it reads, the sign-off reports it reads,
-# and every file of rtl, tb, tests, model, constraints, designs, signoff,
-# eco, scripts and flow and this Makefile. A sign-off run's stamp carries
-# SIGNOFF_ARGS in its name, so a release build never takes the stamp of a
-# working run. Remove build/passed to run every step again.
+# stamp is newer than the databases it reads, the sign-off runs whose
+# reports it reads, and every file of rtl, tb, tests, model, constraints,
+# designs, signoff, eco, scripts and flow and this Makefile. A sign-off
+# run's stamp carries SIGNOFF_ARGS in its name, so a release build never
+# takes the stamp of a working run. Remove build/passed to run every step
+# again.
 PASSED := build/passed
 empty :=
 space := $(empty) $(empty)
@@ -218,13 +220,13 @@ $(PASSED)/flat-release: $(TOP)/final.odb $(PART)/final.odb $(PASS_SOURCES)
 $(PASSED)/flat-part-enable: $(PE)/final.odb $(PART)/final.odb $(PASS_SOURCES)
 	$(call passed,flat-part-enable)
 
-# The IR sums read the sign-off reports
-$(PASSED)/own-checks: $(PART)/final.odb $(TOP)/final.odb build/signoff/evc_part/report.json \
-    build/signoff/evc_inter/report.json $(PASS_SOURCES)
+# The IR sums read the reports of the sign-off runs
+$(PASSED)/own-checks: $(PART)/final.odb $(TOP)/final.odb $(PASSED)/part-signoff$(PASS_TAG) \
+    $(PASSED)/top-signoff$(PASS_TAG) $(PASS_SOURCES)
 	$(call passed,own-checks)
 
-$(PASSED)/own-checks-pe: $(PE)/final.odb $(PE)/synth.v build/signoff/evc_inter_part_enable/report.json \
-    $(PASS_SOURCES) | $(PASSED)/own-checks
+$(PASSED)/own-checks-pe: $(PE)/final.odb $(PE)/synth.v $(PASSED)/part-signoff$(PASS_TAG) \
+    $(PASSED)/pe-signoff$(PASS_TAG) $(PASS_SOURCES) | $(PASSED)/own-checks
 	$(call passed,own-checks-pe OWN_CHECKS_ALONE=1)
 
 # Both sets of own checks write to the same folders, one after the other

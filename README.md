@@ -181,9 +181,12 @@ the tools repeat a result exactly only at the same count:
 
     make signoff
 
-The release build runs the sign-off runs with `--release` and lets the
-partition's sign-off run beside the top's layout and the ECO's stages beside
-the top's sign-off. Release 1.0's two levels took 5 hours on this 15-core
+The release build runs the sign-off runs with `--release`. Under `-j2`
+each step starts once what it reads stands: the partition's sign-off beside
+the top's layout, the ECO's stages beside the top's sign-off, flat timing of
+a top once its final database stands, and a top's own checks once its
+sign-off run has passed. A detailed route of the top or the ECO takes about
+27 GB and a top's sign-off run about 15 GB. Release 1.0's two levels took 5 hours on this 15-core
 machine (run *Release 1.0: Clean Build*); the ECO adds about an hour and a
 half and flat timing of both tops about 70 minutes. The build stops and
 resumes by stage: a second `make signoff` in the same clone redoes only
