@@ -265,8 +265,10 @@ for {set p 0} {$p < 8} {incr p} {
   }
 
   # Status of a quiet partition: no busy and no early termination
+  # INVx2: the inverter drives the masks at both status flops, which can
+  # lie apart; as INVx1 its routed net reached 320.5 ps at SS (limit 320)
   set anchor $busy($p)
-  set quiet_n [gate INVx1 quiet_n_$p [list A $quiet]]
+  set quiet_n [gate INVx2 quiet_n_$p [list A $quiet]]
   foreach flop [list $busy($p) $et($p)] label {busy et} {
     set anchor $flop
     set old [$flop findITerm D]

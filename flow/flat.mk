@@ -33,6 +33,7 @@ FLAT_TABLE_RUN ?= $(FLAT_TOP) with $(FLAT_PART)
 FLAT_TABLE_TEST := build/flat_table/test
 
 flat-port-table:
+	@mkdir -p $(dir $(FLAT_TABLE))
 	@tclsh scripts/flat_port_table.tcl $(FLAT_OUT) $(FLAT_PART)/final.v $(FLAT_TABLE) "$(FLAT_TABLE_RUN)"
 
 # A table with one copy's rows or one port bit's row left out must fail
