@@ -499,3 +499,34 @@ the partitions.
 ``build/evc_inter/layout.png`` (``PICTURE_DIR`` moves them). The pictures
 show standard-cell placement, SRAMs, the partitions, the fences, the
 keep-out and every pin as a tick on its edge, coloured by port group.
+
+Release 1.1
+===========
+
+Release 1.1 adds the register ``PART_EN`` (0x024), which leaves chosen
+partitions out of dispatch (*Junagadh-MC Interface Specification*, section
+Partition enable). It is made as a functional ECO on release 1.0's top:
+the released partition is used as it is, and the top keeps its outline, its
+ports, their pins and their order, and the place of every release 1.0 cell
+(the ``frozen`` check of its sign-off configuration). A floorplan built
+around release 1.0 takes release 1.1 without change.
+
+For the SoC, release 1.1 differs from release 1.0 in these points:
+
+* ``PART_EN`` returns to 0xFF only while ``rst_n`` and ``aresetn`` are low
+  together (two ``aclk`` cycles are always enough), and keeps its value
+  through either reset alone, so that a partition mapped out by software
+  stays out. A power-on reset that holds both low together therefore
+  leaves every partition enabled, and software that never writes
+  ``PART_EN`` sees release 1.0's behaviour. A read of 0x024 returns
+  ``PART_EN`` in bits 7:0 where release 1.0 answered SLVERR.
+* For that rule ``aresetn`` is also sampled by one flip-flop on ``aclk``
+  inside the unit.
+* The four top-level scan chains are longer: 1,311, 1,310, 1,310 and
+  1,311 stages against release 1.0's 1,308, 1,308, 1,308 and 1,309. The
+  partitions' chains are unchanged. The chain order is in
+  ``scan/evc_inter_chains.txt`` of the hand-off.
+
+``make handoff`` writes the ECO top's views into ``build/handoff_part_enable``
+with the released partition's, in the same set and with the same read-backs
+as above. The figures of release 1.1 are in run *Release 1.1: Clean Build*.

@@ -258,25 +258,74 @@ the existing wires fixed was tried. The goal on ``nets_rerouted`` (at most
 that the ``cells_added`` goal allows (354), and the router's moves bounded
 at 368, the 311 seen and about a fifth more.
 
+The third route was then signed off with ``--record`` in the working
+checkout (``signoff run signoff/evc_inter_part_enable.toml -j 8 --record``,
+from 17:08 to 18:11; two earlier tries were stopped by the memory guard
+that protects the release build beside it). 29 checks pass and one fails:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 283 s
+   FAIL  electrical   11 of 13 items passed, 799 s
+           fail slew/func/SS: 1 pins over; worst pe_et_d_1/B 0.3205 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed, 802 s
+   PASS  mutants      2 of 2 items passed, 1096 s
+   PASS  lvs          7 of 7 items passed, 1105 s
+   PASS  drc          3 of 3 items passed, 3805 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: bench_block_cycles=50.5 bench_units8_cycles=17 bench_part7_cycles=58.1 synth_cells=18890 die_area_um2=2.353e+05 core_area_um2=2.332e+05 cell_area_um2=5387.9 wire_length_um=9.562e+05 power_mw=634.65 period_ns=1 setup_slack_ns=0.01205 hold_slack_ns=0.004573 timed_endpoints=34328 exceptions=6 excepted_endpoints=32
+   SIGNOFF FAIL evc_inter_part_enable (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+
+The mutant check caught 28 of 30 mutants and 19 of 20 control mutants
+(report of that run).
+
+The miss is an edit's own net: ``pe_quiet_n_1_out``, the inverted quiet
+flag of partition 1, which one INVx1 drove to the masks at both status
+flip-flops (``stat_busy`` and ``stat_et``) of that partition. Local repair
+judged it on placement estimates with a 15% slew margin; routed, the net
+reached 320.5 ps at ``pe_et_d_1/B`` and 309.3 ps at ``pe_busy_d_1/B``
+against 320 ps (OpenSTA on the final database and SPEF at SS, the edit's
+cells' inputs listed by slew). The next worst input of an edit cell was
+303.9 ps, on a start net (``_01742_``, ``buf_free`` of ``u_part_4``) that
+the edit gives one more load. The edit now uses INVx2 for these inverters
+(commit b417f12). The figures of this run are the first rows of
+``runs/signoff.csv`` for the ECO configuration, which the release run
+compares with.
+
+Fourth edit
+-----------
+
+With INVx2 for the quiet inverters the edit estimates setup +25.2 ps and
+hold +5.6 ps, and adds 327 cells (local repair placed four fewer hold and
+repeater cells than before). It was routed, finished and signed off only
+in the release build (run *Release 1.1: Clean Build*), to leave the memory
+to that build. There the route took one try with 0 violations left, and
+the flow's report after finish reads:
+
+.. code-block:: text
+
+   cells                             38932
+   SLVT cells                         2272   5.8%
+   setup WNS ps (SS)                  13.6
+   hold WNS ps (FF)                    4.8
+   worst setup endpoints
+      slack levels bufs  unit                 endpoint                                startpoint
+       13.6     26    7  u_expand             u_expand.small16_q$_SDFFE_PP1P_/D       u_expand.state_q[2]$_SDFFE_PN0P_/QN
+       15.8     25    6  u_expand             u_expand.small4_q$_SDFFE_PP1P_/D        u_expand.state_q[2]$_SDFFE_PN0P_/QN
+       23.6     22    6  (top)                job_j0_valid[1]$_SDFF_PP0_/D            u_dispatch.credit_q[5][1]$_SDFF_PN1_/QN
+
+The endpoint that the second route missed by 7.1 ps now holds +23.6 ps.
+The picture at the top of this record is drawn from this build's GDS.
+
 Not checked
 -----------
 
-* The committed edit, with SDFHx4 for the ``PART_EN`` flip-flops, was run
-  through the edit stage (setup +25.2 ps and hold +8.0 ps on its
-  estimates) but its route was stopped twice by the memory guard that
-  protects runs beside it, so it has no routed figures and no sign-off
-  yet. The figures above are those of the second route, with SDFHx1.
-* Mutants of the sign-off run were stopped with that route (first try) and
-  not run again; the mutant and coverage figures in the *Junagadh-MC
-  Specification*, section Release 1.1 bench, come from the bench's own
-  runs on the patched copy (28 of 30, 19 of 20; 99.8% of lines, 99.6% of
-  branches).
-* Flat timing of the ECO top with the released partition, its per-bit
-  table, the IR sum of both levels and the hand-off views of the ECO top
-  were not run.
-* The release build (one clean clone's ``make signoff``) was started at
-  5fa3055 and stopped at the top's global route, to leave memory to these
-  runs. The partition's stages through its views are complete in that
-  clone.
-* The edit legalizes with one procedure since these runs; it locks the
-  same cells as the two copies it replaces.
+* The second route's mutant run was stopped with that route; the third
+  route's sign-off ran mutants in full (28 of 30 and 19 of 20).
+* The fourth edit was not routed in the working checkout. Its figures are
+  those of the release build (run *Release 1.1: Clean Build*).
+* No option of the detailed router that keeps the existing wires fixed was
+  tried, so each route moved wires of start nets beside the new ones (311
+  in the third route).
+* The edit legalizes with one procedure since the second route; it locks
+  the same cells as the two copies it replaces.
