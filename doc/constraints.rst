@@ -495,8 +495,9 @@ gate and 26.8 ps of wire at SS), where ``u_part_4``'s gate drives a buffer
 and one OR gate, and ``u_part_5``'s clock pin hangs 20 ps later on its
 branch of the row's trunk. Release 1.1's ECO puts a buffer beside that gate
 for every load but the OR gate, which a model of the two changed nets puts
-at 576 ps of outside share; flat timing of the ECO top, which would measure
-it, has not been run (run *Partition Enable ECO*). One ``tile_last``
+at 576 ps of outside share. Flat timing of the ECO top measures 564.4 ps,
+within the 620 ps share, with +93.1 ps of slack (run *Release 1.1: Clean
+Build*, ``runs/flat_port_budget_part_enable.csv``). One ``tile_last``
 output of ``u_part_4`` uses less than the 0 ps outside minimum at FF
 (-4.8 ps) and still holds by 89.3 ps, because the top's capture register
 adds its own delay. The scan inputs have no setup check in ``func`` and

@@ -349,6 +349,46 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - 0
      - 5,387.0 (sign-off)
      - *Partition Enable ECO*
+   * - ECO edit, third route (SDFHx4 for ``PART_EN``), sign-off with ``--record``
+     - ``evc_inter_part_enable``
+     - GDS, sign-off FAIL (one slew pin, 320.5 ps against 320)
+     - +12.1 (sign-off)
+     - 0 (sign-off)
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 5,387.9 (sign-off)
+     - *Partition Enable ECO*
+   * - release 1.1, clean-clone ``make signoff`` with ``--release``
+     - ``evc_part`` and ``evc_inter``
+     - GDS, sign-off PASS at both (figures equal to release 1.0)
+     - +26.8 and +7.6 (sign-off)
+     - 0 (sign-off)
+     - +8.9 and +8.0 (sign-off)
+     - 0
+     - pass
+     - 8,184.8 and 5,349.4 (sign-off)
+     - *Release 1.1: Clean Build*
+   * - release 1.1, clean-clone ``make signoff`` with ``--release``, fourth ECO edit
+     - ``evc_inter_part_enable``
+     - GDS, sign-off PASS
+     - +13.6 (sign-off)
+     - 0 (sign-off)
+     - +4.8 (sign-off)
+     - 0
+     - pass
+     - 5,387.5 (sign-off)
+     - *Release 1.1: Clean Build*
+   * - flat timing, release 1.1 (ECO top with the released partition)
+     - both
+     - timing only
+     - +13.6
+     - 0
+     - +4.8
+     - n/a
+     - n/a
+     - n/a
+     - *Release 1.1: Clean Build*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

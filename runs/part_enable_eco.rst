@@ -7,9 +7,10 @@ functional ECO. The RTL change is a patch (``eco/part_enable/rtl.patch``) that
 synthesizes with the released scripts. The edit itself is a script on the
 released top's final database (``flow/evc_inter_part_enable_edit.tcl``),
 followed by a detailed route of the touched nets, fill and GDS. This record
-covers the build in the working checkout, on the released databases of runs
-*Partition Fifth Layout* and *Top Level: Fourth Layout*, with the edit and
-route at 8 threads. The release build runs the route at 12.
+covers the builds in the working checkout, on the released databases of
+runs *Partition Fifth Layout* and *Top Level: Fourth Layout* (the first two
+routes at 8 threads, the third at 12), and the fourth edit as the release
+build made it at 12 threads (run *Release 1.1: Clean Build*).
 
 .. image:: img/evc_inter_part_enable_spine.png
    :width: 500
@@ -29,7 +30,7 @@ new cell starts on the start cell that it serves and is legalized into free
 sites with every start cell locked. Only the nets that the edit touches lose
 their wires.
 
-.. list-table:: Cells that the edit adds, by function (the script as committed)
+.. list-table:: Cells that the edit adds, by function (the third route; the fourth edit adds 327, four fewer from local repair)
    :header-rows: 1
 
    * - function
@@ -315,6 +316,9 @@ the flow's report after finish reads:
        23.6     22    6  (top)                job_j0_valid[1]$_SDFF_PP0_/D            u_dispatch.credit_q[5][1]$_SDFF_PN1_/QN
 
 The endpoint that the second route missed by 7.1 ps now holds +23.6 ps.
+The release run of this database gave SIGNOFF PASS (30 checks) with 327
+cells added, none moved or removed, and 807 nets rerouted, of which 356
+start nets whose wires the router moved, within the goal's 368.
 The picture at the top of this record is drawn from this build's GDS.
 
 Not checked
