@@ -464,4 +464,12 @@ Changes during the ECO
        to 25 loads over 97 um
      - ``tile_valid`` of ``u_part_5`` used 636.3 ps of its 620 ps outside
        share in run *Fourth Flat Timing*
-     - flat timing of the ECO top
+     - flat timing of the ECO top: 564.4 ps (run *Release 1.1: Clean Build*)
+   * - the ``PART_EN`` flip-flops are SDFHx4 on the leaf that clocks most
+       credit registers, and the quiet partitions' status-mask inverters
+       INVx2
+     - as SDFHx1 the flip-flops missed setup into ``job_j0_valid`` by
+       7.1 ps, and an INVx1 mask inverter's routed net reached 320.5 ps
+       against the 320 ps slew limit (run *Partition Enable ECO*)
+     - the release sign-off of the ECO top: setup +23.6 ps at that
+       endpoint, ``electrical`` passes (run *Release 1.1: Clean Build*)

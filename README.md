@@ -26,9 +26,10 @@ release 1.1 figure below comes from one clean clone's `make -j2 -k signoff
 SIGNOFF_ARGS=--release`, which rebuilt release 1.0's two levels, built the
 ECO, ran the three sign-off runs, flat timing of both tops and the own
 checks of both tops (run *Release 1.1: Clean Build*). That build ran at
-commit b417f12 with the record rows of 7a6512a; release 1.1 is the commit
-that adds that run record, and differs from b417f12 only in documents, run
-records and `runs/signoff.csv`. In that build the partition, release 1.0's top and the ECO top each gave SIGNOFF PASS with `--release` (28, 29 and 30 checks), flat timing passed for both tops in all eight contexts, the own checks passed on both tops, and `make signoff` ended with exit 0. The hand-off views of the ECO top were built and read back in the same clone.
+commit b417f12 with the record rows of 7a6512a; release 1.1 is commit 132c260,
+which adds that run record and differs from b417f12 only in documents, run
+records and `runs/signoff.csv`; it carries no git tag. Later commits on
+main change documents only, unless the README says otherwise. In that build the partition, release 1.0's top and the ECO top each gave SIGNOFF PASS with `--release` (28, 29 and 30 checks), flat timing passed for both tops in all eight contexts, the own checks passed on both tops, and `make signoff` ended with exit 0. The hand-off views of the ECO top were built and read back in the same clone.
 
 **Release 1.0.** One `make signoff` from a clean
 clone of commit c2643e0 rebuilt both levels to GDS and gave SIGNOFF PASS
