@@ -18,8 +18,9 @@ How the build ran
 -----------------
 
 The clone was made at commit 5fa3055 (release 1.0) and built in two
-sittings on 2026-12-26, with ``git pull`` between them; no pull changed an
-input of a stage that had already been built, so ``make`` redid none.
+sittings on 2026-12-26, with ``git pull`` between them and during the
+second. No pull changed an input of a release 1.0 stage, so ``make`` redid
+none of them; b417f12 changed the ECO's edit, which ``make`` then redid.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +34,15 @@ input of a stage that had already been built, so ``make`` redid none.
        views; the top through global route. Stopped in the top's detailed
        route to leave the memory to the ECO's runs in the working checkout.
    * - 14:09 to 19:56
-     - c31ab68, then b7253d4, ea38e5c and c75176d by ``git pull`` while it ran
+     - ed16885 and c31ab68, then b7253d4, ea38e5c, c75176d, 7a6512a and
+       b417f12 by ``git pull`` while it ran
      - the top's detailed route, its two ECO rounds, finish, GDS and clock
        reports; the ECO's synthesis, edit, route, finish and GDS; the three
        sign-off runs; flat timing of both tops; the own checks of both tops
 
 Between the sittings the repository gained release 1.1's files (the ECO
 patches, flow, configuration and documents), and ``make signoff`` became
-resumable by step. The second sitting started three times:
+resumable by step. The second sitting started four times; the first three:
 
 * 14:09, at ed16885: ``make -k`` dropped the whole ECO branch at once,
   because the edit named the released top's ``final.spef`` as a
@@ -57,7 +59,7 @@ a run record and an analysis script) came before any step that reads them;
 c75176d (at 15:05) changed only the order of ``make signoff``'s steps in the
 Makefile. The partition's sign-off had passed at 14:37, before that pull.
 Because every source file is a prerequisite of the steps' stamps, its stamp
-(``build/passed/part-signoff.release``) was touched by hand at 17:08, so
+(``build/passed/part-signoff.release``) was renewed with ``touch`` outside make at 17:08, so
 that the new order would not run the partition's sign-off again for a
 Makefile change that it does not read.
 
@@ -72,8 +74,8 @@ release build's ECO route was stopped once (16:26, by the guard that keeps
 the two from needing more memory than the machine has) and then held
 (17:17 to 18:02). The rows were committed in 7a6512a.
 
-The slew miss and a fault of the clean clone then stopped the build a
-fourth time, at 18:27, in the ECO's route:
+The slew miss and a fault of the clean clone then stopped the third start
+at 18:27, in the ECO's route:
 
 * ``pe_et_d_1/B`` at 320.5 ps against 320 ps: the edit now drives the
   quiet partitions' status masks with INVx2 (run *Partition Enable ECO*).
@@ -82,7 +84,7 @@ fourth time, at 18:27, in the ECO's route:
 
 Both fixes are commit b417f12. The stamps of the three steps that had
 passed and read neither changed file (the partition's and the top's
-sign-off runs and the release levels' own checks) were touched by hand, and
+sign-off runs and the release levels' own checks) were renewed with ``touch`` outside make, and
 ``make -j2 -k signoff SIGNOFF_ARGS=--release`` was started again at 18:29.
 It redid the ECO's edit, route, finish and GDS, flat timing of both tops,
 the ECO's sign-off run and the ECO top's own checks.
@@ -535,7 +537,7 @@ Not done
 --------
 
 * The build was not one uninterrupted ``make``: it spans two sittings and
-  four starts of the second, with the stops, pulls and hand-touched stamps
+  four starts of the second, with the stops, pulls and renewed stamps
   listed above. Every database that the sign-off runs read was built by
   ``make`` in this clone.
 * The ECO configuration's record rows come from the third route in the

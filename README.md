@@ -135,7 +135,7 @@ Open:
 - The release 1.1 build was not one uninterrupted `make`: it ran in two
   sittings, its second started four times (a missing rule, `--record`
   refused in a release run, then a 0.5 ps slew miss and a missing folder
-  found by the build itself), and three stamps were touched by hand after
+  found by the build itself), and three stamps were renewed with `touch` outside make after
   pulls that changed no file they read. Run *Release 1.1: Clean Build*
   lists each stop and pull.
 - The ECO configuration's record rows come from the third route in the
