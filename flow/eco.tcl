@@ -53,6 +53,10 @@ if {$step eq "extract"} {
   set_global_routing_layer_adjustment [join $route_signal -] $grt_adjustment
   global_route -start_incremental
 
+  # Cells that a level moves ahead of the repair (ECO_MOVES lists them in
+  # eco_moved), legalized below with the new cells
+  if {[info exists ::env(ECO_MOVES)]} { source $::env(ECO_MOVES) }
+
   # Nets that the repairs change are estimated on placement, and the rest
   # keep their extracted values. Estimates on global routes stopped the
   # fourth layout's repair on a net whose guides missed a pin (RSZ-0074).
@@ -101,6 +105,7 @@ if {$step eq "extract"} {
     set name [$inst getName]
     if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[info exists eco_moved] && $name in $eco_moved} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

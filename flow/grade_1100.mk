@@ -125,8 +125,9 @@ $(GPART)/grt.odb: $(GPART)/cts.odb $(call src,flow/grt.tcl) $(GPART_DEPS)
 $(GPART)/route.odb: $(GPART)/grt.odb $(call src,flow/route.tcl) $(GPART_DEPS)
 	$(call openroad,evc_part_1100,route,flow/route.tcl)
 
-$(GPART)/eco.odb: $(GPART)/route.odb $(call src,flow/eco.tcl) $(GPART_DEPS)
-	$(call eco,evc_part_1100)
+# The ECO round also moves the cells that the power grid's drop asks for
+$(GPART)/eco.odb: $(GPART)/route.odb $(call src,flow/eco.tcl flow/evc_part_1100_ir_eco.tcl) $(GPART_DEPS)
+	$(call eco,evc_part_1100,,,ECO_MOVES=flow/evc_part_1100_ir_eco.tcl)
 
 $(GPART)/final.odb: $(GPART)/eco.odb $(call src,flow/finish.tcl) $(GPART_DEPS)
 	$(call openroad,evc_part_1100,finish,flow/finish.tcl)
