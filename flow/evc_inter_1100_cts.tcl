@@ -22,12 +22,17 @@ foreach inst [$block getInsts] {
   lappend partition_pins $iterm
 }
 
-# Register trees of clk and aclk
+# Register trees of clk and aclk. Each branch of the H-tree takes the
+# sinks nearest to it: with the default cap of 60% of a region's sinks on
+# one branch, clusters beside the north half of the spine hung on branches
+# 250 um south of them, and their registers (up to 721 ps at SS) set the
+# balancing target of the whole tree (663 ps, against 537 ps without it).
 configure_cts_characterization -max_slew $cts_max_slew
 repair_clock_inverters
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels -no_insertion_delay
+  -sink_clustering_max_diameter $cts_cluster_diameter -clustering_unbalance_ratio 1.0 \
+  -balance_levels -no_insertion_delay
 
 # Clock spine and partition trunk. The port sits at the south edge, so the
 # shared part of both trees runs half the die's height: it goes up in long
