@@ -33,6 +33,15 @@ foreach inst [$block getInsts] {
 set candidates [lsort -real -index 0 $candidates]
 puts "hold relief: [llength $candidates] hold cells on paths under $relief_setup_limit ps of setup"
 
+# With no candidate the global route stays as it is. Routing it again for
+# nothing moved setup from +12.1 to -4.7 ps in the third pass.
+if {![llength $candidates]} {
+  set file [open $out_dir/reports/grt_relief.txt w]
+  puts $file "no hold cell on a path under $relief_setup_limit ps of setup: global route unchanged"
+  close $file
+  exit
+}
+
 # A cell goes when its loads keep the margin at every corner without it,
 # and comes back otherwise. The timer updates after each edit, so a chain
 # loses only what its endpoint can spare; the parasitics of the joined nets
