@@ -41,3 +41,16 @@ evc_part,setup_slack_ns,0.026799
 evc_part,synth_cells,42877
 evc_part,timed_endpoints,39102
 evc_part,wire_length_um,371685
+evc_part_1100,bench_block_cycles,399.6
+evc_part_1100,cell_area_um2,8301.14
+evc_part_1100,core_area_um2,22999.5
+evc_part_1100,die_area_um2,23668.8
+evc_part_1100,excepted_endpoints,0
+evc_part_1100,exceptions,4
+evc_part_1100,hold_slack_ns,0.002173
+evc_part_1100,period_ns,0.909
+evc_part_1100,power_mw,85.2765
+evc_part_1100,setup_slack_ns,0.010442
+evc_part_1100,synth_cells,43409
+evc_part_1100,timed_endpoints,39538
+evc_part_1100,wire_length_um,380094

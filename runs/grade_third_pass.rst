@@ -1,0 +1,140 @@
+Grade Third Pass
+================
+
+The third pass of the 1100 MHz grade: the partition's ECO round run again
+with a clock buffer moved out of the spot where the power grid dropped
+1.08%, and the top built by ``make`` from its synthesis with a register
+tree whose H-tree branches take their nearest sinks. Built in the working
+checkout at commits 8b5adeb (partition) and a0aa0c2 (top), the partition's
+back end at eight threads.
+
+The top was built on a copy of the second hardening's routed views, taken
+before the partition's ECO round was run again, because that round's
+detailed route takes two hours (``GPART_VIEW_DIR`` names the copy). The
+two sets of views differ only by the moved buffer's subtree inside the
+partition. The top is rebuilt on the final views for the release.
+
+Partition drop
+--------------
+
+Sign-off of the second hardening read 1.081% of drop on VDD and 0.972% on
+VSS, both at ``clkbuf_5_14_0_clk_regs`` (48.5, 91.0 um). The next worst
+point on either rail was 0.60%. The cell sits in the 5.8 um of rows between
+SRAMs 1 and 2 of the north row. Those rows end at the SRAMs' halos, so
+their M1 and M2 rails reach only the one M5 strap pair at the channel's
+west end (44.5 um). The next pair, at 49.9 um, lies over the halo, where
+there is no rail. The buffer is a BUFx16f at the rail's far end that drives
+ten leaf buffers over up to 27 um, the largest current in that channel.
+
+The partition's ECO round now moves it ahead of the timing repair
+(``flow/evc_part_1100_ir_eco.tcl``, read by ``flow/eco.tcl`` through
+``ECO_MOVES``) to (44.6, 85.9 um), in the full rows below the SRAM row,
+where straps feed the rails every 5.4 um from both sides. The round then
+routes the block again from its kept guides, as before.
+
+The ECO round's detailed route took 63 minutes this time (134 in the second
+pass, when it shared the machine with the top's runs), ending with no
+violation. Sign-off with ``--record`` (``make gpart-signoff``, four jobs)
+then passed with 28 checks. Its status lines are in
+``runs/excerpts/grade_third_part_signoff.txt``.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1373 s
+   SIGNOFF PASS evc_part_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition sign-off, second hardening and its ECO round again
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - third pass
+   * - static drop, VDD and VSS
+     - 1.081% (fails), 0.972%
+     - 0.805%, 0.734% (next row of the same channel)
+   * - setup at SS, worst mode
+     - +12.4 ps
+     - +10.4 ps (``rst_n`` into ``slot_written[16]``)
+   * - hold at FF, ``shift`` and ``func``
+     - +2.0 ps, +7.7 ps
+     - +2.2 ps (``rst_n`` into ``fill_write_valid``), +7.9 ps
+   * - port registers against the mean, clock-pin slew at TT
+     - 37.7 ps, 59.5 ps
+     - 37.8 ps, 59.4 ps (limits 45.5 ps and 60 ps)
+   * - mean clock arrival at SS, clock skew
+     - 305.2 ps, 85.9 ps
+     - 305.3 ps, 84.9 ps
+   * - power at TT on the workload, clock power
+     - 85.3 mW, 9.29 mW
+     - 85.3 mW, 9.28 mW
+   * - cell area
+     - 8,301.1 um2
+     - 8,301.1 um2
+
+The worst drop now sits one row up in the same channel, at
+``fill_write_data[67]``, where the second pass read 0.816%. The channels
+still take their rails from one side, which the next full hardening's grid
+should change. The hold margin in ``shift`` (+2.2 ps) is below the 4 to
+6 ps that flat timing has cost a block's inside paths elsewhere, so flat
+timing of the pair has to show it.
+
+.. image:: img/evc_part_1100_third_layout.png
+   :width: 600
+   :alt: evc_part_1100, third pass
+
+A first try kept the other nets' wires and routed only the 43 nets at the
+old and new sites, but the router stopped twice in its third iteration on
+scan inputs far from the change that had lost their access points
+(DRT-1231), 27 minutes into each try, and that approach was dropped.
+
+Top clock tree
+--------------
+
+In the second pass the register tree's 99.5th percentile, which the
+branch balancing takes as its target, was 663 ps at SS, while most
+registers came at 395 to 580 ps. The latest registers were those beside the
+north half of the spine (``spine_s1_valid``, ``job_j0_valid``,
+``collect_go``, ``u_collect.shown_q``). Their clusters hung on an H-tree
+branch whose buffers ran from the root (262 um) south to 143 um and then
+north again through nine repeaters to 434 um. The tree builder had put them
+there because its default lets one branch take at most 60% of a region's
+sinks, and the registers crowd the north half of the spine. Every other
+branch was then delayed to match, by 294 delay buffers in all.
+
+With ``-clustering_unbalance_ratio 1.0`` each branch takes the sinks nearest
+to it. A scratch run on the second pass's placement and the same script
+otherwise gave a target of 537 ps. The partitions' registers (619 ps, with
+the trunk's pins at 360 to 372 ps and 253 ps inside) are now the latest, so
+the register tree gets four delay stages at its root instead of the
+partition trunk getting three.
+
+.. list-table:: Clock at SS after the clock tree (estimated parasitics)
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - third pass
+   * - register tree before balancing
+     - 394.9 to 721.0 ps
+     - 357.4 to 540.0 ps
+   * - balancing target, delay stages
+     - 663.0 ps, 294
+     - 532.5 ps, 295
+   * - partition clock pins
+     - 415.6 to 428.2 ps
+     - 359.4 to 372.0 ps
+   * - partition registers (pin + view)
+     - 675.3 ps
+     - 619.1 ps
+   * - top ``clk`` registers, mean
+     - 682.3 ps
+     - 622.4 ps
+   * - top ``aclk`` registers, mean
+     - 712.4 ps
+     - 655.2 ps
+   * - setup WNS / hold WNS after the tree
+     - -0.1 / -2.4 ps
+     - +6.4 / +5.0 ps
+
+The second pass's column is the scratch run on the second hardening's
+views (run *Grade Second Pass*); the third pass's is the build by ``make``.
