@@ -528,8 +528,8 @@ cover it and gives no result.
        states the 45.5 ps bar.
      - the port skew of the ``clocks`` check in the sign-off of
        ``evc_part_1100``, which passes at 41.3 ps in the first pass (run
-       *Grade First Pass*, whose sign-off fails on other checks); the
-       partition's final sign-off is not yet recorded
+       *Grade First Pass*) and at 37.8 ps in the partition's recorded
+       sign-off (run *Grade Third Pass*, SIGNOFF PASS with ``--record``)
    * - DR-28
      - With ``PART_EN`` = 0x01, a pipeline stage added to the dispatcher's
        credit cone decides at e+2 from a count that does not yet hold job

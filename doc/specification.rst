@@ -1980,9 +1980,13 @@ which one module is changed (u_part_3's quiet mask dropped in the
 dispatcher, ``tile_ready`` taken off the tile queue's entry load) and
 passes only when that module's proof alone fails.
 
-The grade's records so far are the trial placement and two passes. The
-partition's second hardening, with the grade's partition patch and its ECO
-round, passes every sign-off check but the static drop on VDD (1.081% of
-1.0%, run *Grade Second Pass*). The top's new clock tree and hold handling
-have been taken to global route only. No passing sign-off or flat timing of
-a consistent pair has been recorded yet.
+The grade's records so far are the trial placement and three passes. The
+partition's second hardening failed only the static drop on VDD (1.081% of
+1.0%) at a clock buffer in a channel row between SRAMs, which takes its
+rails from one strap (run *Grade Second Pass*). Its ECO round now moves
+that buffer into the full rows below the channel, and the partition passes
+sign-off with ``--record`` at 0.805% (run *Grade Third Pass*). The top's
+register tree takes each cluster on its nearest H-tree branch, which brings
+the top's registers to 622 ps at SS after the clock tree (682 ps in the
+second pass). No passing sign-off of the top or flat timing of a consistent
+pair has been recorded yet.

@@ -32,9 +32,8 @@ The partition's ECO round now moves it ahead of the timing repair
 where straps feed the rails every 5.4 um from both sides. The round then
 routes the block again from its kept guides, as before.
 
-The ECO round's detailed route took 63 minutes this time (134 in the second
-pass, when it shared the machine with the top's runs), ending with no
-violation. Sign-off with ``--record`` (``make gpart-signoff``, four jobs)
+The ECO round's detailed route took 63 minutes this time against 134 in
+the second pass, and ended with no violation. Sign-off with ``--record`` (``make gpart-signoff``, four jobs)
 then passed with 28 checks. Its status lines are in
 ``runs/excerpts/grade_third_part_signoff.txt``.
 

@@ -15,11 +15,9 @@ The top's final layout (run *Top Level: Fourth Layout*) with its eight partition
 
 **Status.** Releases 1.0 (commit 5fa3055) and 1.1 (commit 132c260) are
 signed off, without a git tag. The 1100 MHz grade (release 1.2) is not
-signed off. Its partition, hardened a second time, passes every sign-off
-check but the static drop on VDD (1.081% of 1.0%) and the record row that
-only a passing run can write (run *Grade Second Pass*, built at 531daee). Its
-top has a new clock tree and hold handling, taken to global route, and has
-not been routed on the new partition.
+released. Its partition passes sign-off with `--record` (run *Grade Third
+Pass*, built at 8b5adeb). Its top is being built on that partition and has
+not been signed off.
 
 ## Targets and results
 
@@ -31,8 +29,10 @@ build commit differs from its release commit only in documents and records.
 The grade's come from its placement with ideal clocks (run *Grade Trial
 Placement*), the first pass (run *Grade First Pass*, commit cc36a24) and
 the second pass (run *Grade Second Pass*: the partition built at 531daee,
-the top's clock tree and global route at cf28573 and c5e143f). Power and IR drop rest on the SRAM's abstract model and are
-estimates. The run table is `runs/index.rst`.
+the top's clock tree and global route at cf28573 and c5e143f) and the third
+pass (run *Grade Third Pass*: the partition's ECO round at 8b5adeb, the
+top's clock tree at a0aa0c2). Power and IR drop rest on the SRAM's abstract
+model and are estimates. The run table is `runs/index.rst`.
 
 | target | specification | release 1.0 | release 1.1 (ECO top, released partition) | 1100 MHz grade |
 |---|---|---|---|---|
@@ -42,17 +42,17 @@ estimates. The run table is `runs/index.rst`.
 | fill latency, port to SRAM write in row 4 | at most 5 cycles | 5 | 5 | 5 (on the grade's RTL) |
 | cells, partition and top | ceilings 52,000 and 28,000 | 42,877 and 18,764 after synthesis | top 18,890 after synthesis, 38,932 placed | 42,885 and 18,898 after synthesis (trial 1) |
 | outlines, partition and top | 23,700 and 235,500 um2 | 23,669 and 235,304 um2 | unchanged (`frozen`) | partition 23,669 um2; top kept, not signed off |
-| setup at SS, hold at FF, partition | no negative slack | +26.8 ps, +8.9 ps | as released | +12.4 ps, +2.0 ps (shift), second hardening |
+| setup at SS, hold at FF, partition | no negative slack | +26.8 ps, +8.9 ps | as released | +10.4 ps, +2.2 ps (shift), third pass |
 | setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -139.1 ps, -97.5 ps, first pass without ECO; -23.8 ps, +2.9 ps at global route, second pass |
-| port registers against the mean clock arrival | within 5% of the period | partition 49.0 ps, top 17.2 ps | top 16.2 ps | partition 37.7 ps, top 32.3 ps in the first pass (limit 45.5 ps) |
-| clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | top 59.7 ps | partition 59.5 ps, top 53.0 ps in the first pass |
+| port registers against the mean clock arrival | within 5% of the period | partition 49.0 ps, top 17.2 ps | top 16.2 ps | partition 37.8 ps (limit 45.5 ps), top 32.3 ps in the first pass |
+| clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | top 59.7 ps | partition 59.4 ps, top 53.0 ps in the first pass |
 | flat timing, 8 contexts, `func` and `shift`, SS and FF | no negative slack | passes; worst port bit +21.5 ps | passes; worst port bit +93.1 ps | first pass, all eight: copies pass inside but one endpoint (-0.2 ps hold at FF), the top's endpoints fail (-90.7 ps setup, -140.3 ps hold); every port bit meets setup |
-| static IR drop, VDD and VSS | 1.0% partition, 2.0% top, 3% sum | partition 0.82% and 0.56%, top 1.75% and 1.41%, sum 2.57% and 1.97% | top 1.75% and 1.41%, sum 2.57% and 1.97% | partition 1.081% (VDD, fails) and 0.972% |
+| static IR drop, VDD and VSS | 1.0% partition, 2.0% top, 3% sum | partition 0.82% and 0.56%, top 1.75% and 1.41%, sum 2.57% and 1.97% | top 1.75% and 1.41%, sum 2.57% and 1.97% | partition 0.805% and 0.734%; top not run |
 | power, workload at TT | reported | partition 77.3 mW, unit 634.6 mW | unit 634.6 mW | partition 85.3 mW (SRAMs at 3.85 mW) |
 | Vt mix | at most 25% SLVT | partition 3.0%, top 5.7% | top 5.8% | not built yet |
 | scan | every chain shifts | 4 partition chains, 36 at the top | 36 at the top | not built yet |
 | ECO goals | added at most 354, moved 0, removed 0, rerouted at most 850 | n/a | 327, 0, 0, 807 | n/a |
-| sign-off with `--release` | SIGNOFF PASS | partition 28 checks, top 29 | ECO top 30 checks | partition FAIL on `ir` alone (24 pass; the three pending rows it no longer needs, since removed; `record` open); top not run since the first pass |
+| sign-off with `--release` | SIGNOFF PASS | partition 28 checks, top 29 | ECO top 30 checks | partition SIGNOFF PASS with `--record`, 28 checks (not `--release`); top not run since the first pass |
 
 ## What is closed and what is open
 
@@ -108,9 +108,10 @@ Open:
   routes took two hours each in this pass, so the build plan's 10.4 hours
   (runs/release_1_2.rst) is short.
 - Content stamps were tried on stand-in databases, not in a full build.
-  Since 132c260 the grade has added settings to five scripts that release
+  Since 132c260 the grade has added settings to six scripts that release
   steps read (`flow/load.tcl`, `flow/evc_inter_clock_report.tcl`,
-  `flow/cts.tcl`, `scripts/flat_timing.tcl`, `scripts/flat_port_table.tcl`),
+  `flow/cts.tcl`, `flow/eco.tcl`, `scripts/flat_timing.tcl`,
+  `scripts/flat_port_table.tcl`),
   so a release build folder from before finds those steps stale. With the
   release settings the scripts do what they did (checked by reading, not by
   a rebuild).
