@@ -1987,6 +1987,6 @@ rails from one strap (run *Grade Second Pass*). Its ECO round now moves
 that buffer into the full rows below the channel, and the partition passes
 sign-off with ``--record`` at 0.805% (run *Grade Third Pass*). The top's
 register tree takes each cluster on its nearest H-tree branch, which brings
-the top's registers to 622 ps at SS after the clock tree (682 ps in the
+the top's registers to 624 ps at SS after the clock tree (682 ps in the
 second pass). No passing sign-off of the top or flat timing of a consistent
 pair has been recorded yet.

@@ -5,14 +5,13 @@ The third pass of the 1100 MHz grade: the partition's ECO round run again
 with a clock buffer moved out of the spot where the power grid dropped
 1.08%, and the top built by ``make`` from its synthesis with a register
 tree whose H-tree branches take their nearest sinks. Built in the working
-checkout at commits 8b5adeb (partition) and a0aa0c2 (top), the partition's
-back end at eight threads.
+checkout, the partition at commit 8b5adeb with its back end at eight
+threads, the top at 74b9912 with its back end at twelve.
 
-The top was built on a copy of the second hardening's routed views, taken
-before the partition's ECO round was run again, because that round's
-detailed route takes two hours (``GPART_VIEW_DIR`` names the copy). The
-two sets of views differ only by the moved buffer's subtree inside the
-partition. The top is rebuilt on the final views for the release.
+The top was first built on a copy of the second hardening's views while
+the partition's ECO round ran (``GPART_VIEW_DIR`` names the copy), and
+then again from its floorplan on the partition's final views once they
+were written. Only the second build is reported below as the top's.
 
 Partition drop
 --------------
@@ -103,8 +102,8 @@ branch was then delayed to match, by 294 delay buffers in all.
 With ``-clustering_unbalance_ratio 1.0`` each branch takes the sinks nearest
 to it. A scratch run on the second pass's placement and the same script
 otherwise gave a target of 537 ps. The partitions' registers (619 ps, with
-the trunk's pins at 360 to 372 ps and 253 ps inside) are now the latest, so
-the register tree gets four delay stages at its root instead of the
+the trunk's pins at 359 to 372 ps and 255 ps inside) are now the latest, so
+the register tree gets three delay stages at its root instead of the
 partition trunk getting three.
 
 .. list-table:: Clock at SS after the clock tree (estimated parasitics)
@@ -115,25 +114,79 @@ partition trunk getting three.
      - third pass
    * - register tree before balancing
      - 394.9 to 721.0 ps
-     - 357.4 to 540.0 ps
+     - 352.7 to 557.6 ps
    * - balancing target, delay stages
      - 663.0 ps, 294
-     - 532.5 ps, 295
+     - 552.7 ps, 346
    * - partition clock pins
      - 415.6 to 428.2 ps
-     - 359.4 to 372.0 ps
+     - 359.3 to 371.9 ps
    * - partition registers (pin + view)
      - 675.3 ps
-     - 619.1 ps
+     - 620.2 ps
    * - top ``clk`` registers, mean
      - 682.3 ps
-     - 622.4 ps
+     - 623.7 ps
    * - top ``aclk`` registers, mean
      - 712.4 ps
-     - 655.2 ps
+     - 655.5 ps
    * - setup WNS / hold WNS after the tree
      - -0.1 / -2.4 ps
-     - +6.4 / +5.0 ps
+     - +4.5 / +5.0 ps
 
 The second pass's column is the scratch run on the second hardening's
 views (run *Grade Second Pass*); the third pass's is the build by ``make``.
+
+Top layout
+----------
+
+The top was built by ``make gtop-final`` from its synthesis. Its figures
+by stage, on the flow's own reports (setup at SS, hold at FF):
+
+.. list-table:: Top by stage, third pass
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - parasitics
+   * - placement
+     - +2.7 ps
+     - +2.3 ps
+     - estimated, ideal clocks
+   * - clock tree
+     - +4.5 ps
+     - +5.0 ps
+     - estimated
+   * - global route
+     - +4.2 ps
+     - +8.6 ps
+     - global routes
+   * - detailed route (34 min)
+     - -39.5 ps
+     - -4.9 ps
+     - extracted
+   * - first ECO round, after repair
+     - +5.2 ps
+     - +5.1 ps
+     - extracted, repaired nets estimated
+
+The hold relief found no hold cell on a path within 10 ps of setup, so the
+global route stayed as it was. The routed top lost 44 ps of setup against
+its global route, on paths from the partitions' ``tile_valid`` outputs into
+the collector rows (worst ``u_part_7/tile_valid`` into ``row_data[147]``).
+There a BUFx2 and a BUFx6f from the global route's repair drove 24 fF and
+62 fF (37 loads) at 141 and 121 ps of slew, and a NOR2x1 after them took
+130 ps. The same port's paths into the AXI slave from ``rst_n`` were at
+-14.9 ps. The first ECO round's repair sized these up and
+put 171 delay cells on scan inputs in shift mode. Its detailed route, which
+keeps the wires of untouched nets, stopped once on a pin without access
+(``u_collect.entry2_data_q[3]``) and was started again with that cell's nets
+freed. It read 10,355 violations after its first iteration and took about
+ten minutes an iteration.
+
+The first build of this pass, on the copied views, stopped in its first
+ECO round's repair on GRT-0703 (no routing segment at a pin's position).
+Its relief step had routed the block globally a second time, which the
+relief step no longer does when it removes nothing. Whether that second
+global route caused the stop was not tested.

@@ -43,7 +43,7 @@ model and are estimates. The run table is `runs/index.rst`.
 | cells, partition and top | ceilings 52,000 and 28,000 | 42,877 and 18,764 after synthesis | top 18,890 after synthesis, 38,932 placed | 42,885 and 18,898 after synthesis (trial 1) |
 | outlines, partition and top | 23,700 and 235,500 um2 | 23,669 and 235,304 um2 | unchanged (`frozen`) | partition 23,669 um2; top kept, not signed off |
 | setup at SS, hold at FF, partition | no negative slack | +26.8 ps, +8.9 ps | as released | +10.4 ps, +2.2 ps (shift), third pass |
-| setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -139.1 ps, -97.5 ps, first pass without ECO; -23.8 ps, +2.9 ps at global route, second pass |
+| setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -39.5 ps, -4.9 ps after routing, third pass, before its ECO rounds |
 | port registers against the mean clock arrival | within 5% of the period | partition 49.0 ps, top 17.2 ps | top 16.2 ps | partition 37.8 ps (limit 45.5 ps), top 32.3 ps in the first pass |
 | clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | top 59.7 ps | partition 59.4 ps, top 53.0 ps in the first pass |
 | flat timing, 8 contexts, `func` and `shift`, SS and FF | no negative slack | passes; worst port bit +21.5 ps | passes; worst port bit +93.1 ps | first pass, all eight: copies pass inside but one endpoint (-0.2 ps hold at FF), the top's endpoints fail (-90.7 ps setup, -140.3 ps hold); every port bit meets setup |
@@ -88,25 +88,20 @@ Open:
   Synthesis*), uni-predicted affine units with 4x4 subblocks stay below full
   rate, and the per-sample affine filter is not built. The specification
   lists these and the top bench's surviving mutants.
-- The 1100 MHz grade is open (runs *Grade First Pass* and *Grade Second
-  Pass*). The partition's second hardening passes timing in both modes, its
-  clocks (port registers 37.7 ps, clock-pin slew 59.5 ps of 60) and
-  electrical checks, and fails the static drop on VDD: 1.081% of 1.0% in the
-  channel under the north SRAM row, where its grid is to be strengthened
-  before a third hardening. At the top, the grade's clock tree brings the
-  partitions' clock pins to 396 to 410 ps (388 to 457 ps) and the registers'
-  mean to 681 ps at the clock tree, against release 1.0's routed 673.5 ps;
-  the register tree's gated groups (up to 721 ps) now set that figure. Hold
-  cells go beside their loads, left-over hold endpoints get delay cells, and
-  a relief step takes hold cells off paths short of setup, so that the top
-  is at -23.8 ps setup and +2.9 ps hold at global route (first pass -94.6
-  and -101.2), its worst paths from `rst_n` into the AXI slave. The top was
-  taken there on the first pass's partition views and has to be built by
-  `make` on the new partition, routed, taken through its ECO rounds and
-  signed off. Flat timing of a consistent pair, the own checks on layouts,
-  the hand-off views and the release 1.2 build have not run. The partition's
-  routes took two hours each in this pass, so the build plan's 10.4 hours
-  (runs/release_1_2.rst) is short.
+- The 1100 MHz grade is open (runs *Grade First Pass* to *Grade Third
+  Pass*). Its partition is signed off with `--record`, after its ECO round
+  moved one clock buffer out of an SRAM channel row that one strap feeds
+  (drop 0.805% on VDD, 0.734% on VSS). Its hold in shift mode is +2.2 ps,
+  below the 4 to 6 ps that flat timing has cost inside a block elsewhere.
+  The top's register tree now takes each cluster on its nearest H-tree
+  branch, so that its registers come at 624 ps and the partitions'
+  registers at 620 ps after the clock tree at SS, against release 1.0's
+  routed 673.5 ps. The top is routed on the signed-off partition and in its
+  ECO rounds (-39.5 ps setup after routing, +5.2 ps on the first round's
+  estimates); it has not been finished or signed off, and flat timing of the
+  pair, the own checks on layouts, the hand-off views and the release 1.2
+  build have not run. The build plan's 10.4 hours (runs/release_1_2.rst) is
+  short.
 - Content stamps were tried on stand-in databases, not in a full build.
   Since 132c260 the grade has added settings to six scripts that release
   steps read (`flow/load.tcl`, `flow/evc_inter_clock_report.tcl`,
