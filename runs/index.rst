@@ -459,6 +459,36 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - not run
      - 5,761.9
      - *Grade Second Pass*
+   * - grade third pass, partition (ECO round with the buffer move)
+     - ``evc_part_1100``
+     - GDS, SIGNOFF PASS with ``--record``
+     - +10.4 (sign-off)
+     - 0.0 (sign-off)
+     - +2.2 in shift (sign-off)
+     - 0
+     - pass
+     - 8,301.1 (sign-off)
+     - *Grade Third Pass*
+   * - grade third pass, top clock tree
+     - ``evc_inter_1100``
+     - clock tree
+     - +4.5
+     - 0.0
+     - +5.0
+     - not run
+     - not run
+     - 5,608.8
+     - *Grade Third Pass*
+   * - grade third pass, top detailed route (extracted)
+     - ``evc_inter_1100``
+     - detailed route
+     - -39.5
+     - -705.0
+     - -4.9
+     - 0
+     - not run
+     - not read
+     - *Grade Third Pass*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

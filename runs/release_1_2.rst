@@ -294,7 +294,11 @@ detailed route at 2 h 1 min and its ECO round's route at 2 h 14 min, with
 the router keeping about four of its eight threads busy, against the 1 h 41
 min planned here for each. With those figures the partition's back end
 alone takes about 5 h 10 min, and the plan above is about 1 h 15 min short
-on this machine before any other step slows.
+on this machine before any other step slows. In the third pass (run *Grade
+Third Pass*) the same partition's ECO route took 1 h 3 min with nothing
+else running, the top's detailed route 34 min at twelve threads, and the
+top's first ECO route over ten minutes an iteration, so the routes' times
+vary with the load by a factor of two.
 
 Record
 ------
