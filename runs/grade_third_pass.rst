@@ -190,3 +190,25 @@ ECO round's repair on GRT-0703 (no routing segment at a pin's position).
 Its relief step had routed the block globally a second time, which the
 relief step no longer does when it removes nothing. Whether that second
 global route caused the stop was not tested.
+
+The first round's route ended with no violation at setup -33.4 ps (TNS
+-421.5 ps) and hold +3.5 ps once extracted, against the +5.2 ps that its
+repair had estimated. All 34 failing endpoints are collector-row data
+registers (``row_data``) behind the partitions' ``tile_valid``. The repair
+times the nets that it changes on placement estimates and the rest on the
+extracted route, and the two disagree on these paths. On the worst one
+(``u_part_7/tile_valid`` into ``row_data[140]`` after the round) the same
+database reads +58.9 ps with every net estimated and -33.4 ps extracted:
+23 ps of it in the clock to the partition pin, 28 ps in a NOR2x2 that
+drives the first of two repeaters towards the register, 30 ps in the
+repeaters and the rest spread over the path.
+
+.. code-block:: text
+
+   extracted                                        estimated on placement
+   37   65.0   69.1   89.6 1181.8 ^ place23828/Y    37   63.4   77.2   83.2 1146.7
+    1    4.9   71.3  117.5 1299.3 v _20644_/Y        1    5.5   60.7   89.8 1236.5
+    1   15.3   31.7   41.4 1340.8 v wire35272/Y      1   10.3   24.3   40.2 1276.8
+    1   11.0   27.5   61.6 1402.4 v wire35271/Y      1   10.3   22.7   41.2 1318.0
+    1    0.7   13.1   52.8 1455.2 v place23338/Y     1    0.7   11.9   42.4 1360.4
+                             -33.4   slack                               58.9   slack
