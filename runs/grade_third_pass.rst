@@ -212,3 +212,37 @@ repeaters and the rest spread over the path.
     1   11.0   27.5   61.6 1402.4 v wire35271/Y      1   10.3   22.7   41.2 1318.0
     1    0.7   13.1   52.8 1455.2 v place23338/Y     1    0.7   11.9   42.4 1360.4
                              -33.4   slack                               58.9   slack
+
+The second round (``eco_fix``) repaired on the first round's extracted
+route and estimated +9.2 ps, changed 65 cells (1,286 nets routed again) and
+added 32 delay cells on scan inputs. Routed and extracted it read
+-26.3 ps setup (TNS -307.9 ps) and +4.6 ps hold, which the finished
+database keeps (``reports/final.txt``):
+
+.. code-block:: text
+
+   setup WNS ps (SS)                 -26.3
+   setup TNS ps (SS)                -307.9
+   hold WNS ps (FF)                    4.6
+      slack levels bufs  unit      endpoint                  startpoint
+      -26.3      7    3  (top)     row_data[41]$_DFF_P_/D    u_part_7/tile_valid
+      -23.1      9    5  (top)     row_data[140]$_DFF_P_/D   u_part_7/tile_valid
+       -0.6     11    2  (top)     axi_wready$_SDFF_PN0_/D   rst_n
+
+Every failing endpoint but one is a data register of collector row 4
+behind ``u_part_7/tile_valid``. The row-4 register ``row_data[140]`` (218,
+448 um) loads either the partitions' tile data or the value of a row-3
+register, ``row_data[300]`` (210, 301 um), and the NOR2 that gates that
+value sits beside ``row_data[300]``. So the select from ``tile_valid`` (pin
+at 243, 422 um) runs south through its buffer tree (206, 334 um) to the
+NOR2 at 301 um, and the result comes back north 135 um through two
+repeaters to the row-4 register. The gate belongs beside its load, where
+only the row-3 value, which has a whole cycle, would take the long way.
+Sizing cannot recover this, and each round's repair judges its own new
+nets on placement estimates, which read these paths 90 ps better than the
+extracted route. The next pass moves such gates to their loads ahead of
+the ECO round's repair (the round's ``ECO_MOVES`` step), or weights those
+nets in placement.
+
+The top's sign-off was started on this database to read its other checks
+(drop, DRC, LVS, clocks); it cannot pass with these setup misses.

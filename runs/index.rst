@@ -489,6 +489,16 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - not run
      - not read
      - *Grade Third Pass*
+   * - grade third pass, top after both ECO rounds (final database)
+     - ``evc_inter_1100``
+     - final, sign-off running
+     - -26.3
+     - -307.9
+     - +4.6
+     - 0
+     - not run
+     - 5,746.5 (second ECO round)
+     - *Grade Third Pass*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -43,7 +43,7 @@ model and are estimates. The run table is `runs/index.rst`.
 | cells, partition and top | ceilings 52,000 and 28,000 | 42,877 and 18,764 after synthesis | top 18,890 after synthesis, 38,932 placed | 42,885 and 18,898 after synthesis (trial 1) |
 | outlines, partition and top | 23,700 and 235,500 um2 | 23,669 and 235,304 um2 | unchanged (`frozen`) | partition 23,669 um2; top kept, not signed off |
 | setup at SS, hold at FF, partition | no negative slack | +26.8 ps, +8.9 ps | as released | +10.4 ps, +2.2 ps (shift), third pass |
-| setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -39.5 ps, -4.9 ps after routing, third pass, before its ECO rounds |
+| setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -26.3 ps, +4.6 ps, third pass after both ECO rounds (flow's report) |
 | port registers against the mean clock arrival | within 5% of the period | partition 49.0 ps, top 17.2 ps | top 16.2 ps | partition 37.8 ps (limit 45.5 ps), top 32.3 ps in the first pass |
 | clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | top 59.7 ps | partition 59.4 ps, top 53.0 ps in the first pass |
 | flat timing, 8 contexts, `func` and `shift`, SS and FF | no negative slack | passes; worst port bit +21.5 ps | passes; worst port bit +93.1 ps | first pass, all eight: copies pass inside but one endpoint (-0.2 ps hold at FF), the top's endpoints fail (-90.7 ps setup, -140.3 ps hold); every port bit meets setup |
@@ -96,11 +96,13 @@ Open:
   The top's register tree now takes each cluster on its nearest H-tree
   branch, so that its registers come at 624 ps and the partitions'
   registers at 620 ps after the clock tree at SS, against release 1.0's
-  routed 673.5 ps. The top is routed on the signed-off partition and in its
-  ECO rounds (-39.5 ps setup after routing, +5.2 ps on the first round's
-  estimates); it has not been finished or signed off, and flat timing of the
-  pair, the own checks on layouts, the hand-off views and the release 1.2
-  build have not run. The build plan's 10.4 hours (runs/release_1_2.rst) is
+  routed 673.5 ps. The top is built on the signed-off partition to its
+  final database at -26.3 ps setup and +4.6 ps hold after both ECO rounds.
+  Every miss but one (`rst_n` into `axi_wready`, -0.6 ps) is a collector
+  row-4 data register behind `u_part_7/tile_valid`, whose select gates were
+  placed 135 um away beside the row-3 registers that they also read. The
+  top is not signed off, and flat timing of the pair, the own checks on the
+  top's layout, the hand-off views and the release 1.2 build have not run. The build plan's 10.4 hours (runs/release_1_2.rst) is
   short.
 - Content stamps were tried on stand-in databases, not in a full build.
   Since 132c260 the grade has added settings to six scripts that release
