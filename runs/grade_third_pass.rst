@@ -240,9 +240,14 @@ repeaters to the row-4 register. The gate belongs beside its load, where
 only the row-3 value, which has a whole cycle, would take the long way.
 Sizing cannot recover this, and each round's repair judges its own new
 nets on placement estimates, which read these paths 90 ps better than the
-extracted route. The next pass moves such gates to their loads ahead of
-the ECO round's repair (the round's ``ECO_MOVES`` step), or weights those
-nets in placement.
+extracted route. Two fixes are open for the next pass. The
+collector rows' fences hold only their registers, so the gates of each
+row's data inputs could join their register's fence after synthesis and be
+placed inside it, which means a new placement of the top. Or the ECO round
+could move such gates beside their loads ahead of its repair (its
+``ECO_MOVES`` step), but its repair would then still read the moved cells'
+nets from the old extraction, because the round reads the extracted
+parasitics again after the moves.
 
 The top's sign-off was started on this database to read its other checks
 (drop, DRC, LVS, clocks); it cannot pass with these setup misses.
