@@ -249,5 +249,89 @@ could move such gates beside their loads ahead of its repair (its
 nets from the old extraction, because the round reads the extracted
 parasitics again after the moves.
 
-The top's sign-off was started on this database to read its other checks
-(drop, DRC, LVS, clocks); it cannot pass with these setup misses.
+Top sign-off
+------------
+
+``make gtop-signoff`` (twelve jobs, without ``--record``) ran on this
+database in 44 minutes and failed on ``slack`` and ``clocks``; the other 28
+checks passed, drop, DRC and LVS among them. The status lines are in
+``runs/excerpts/grade_third_top_signoff.txt``.
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 1002 s
+           fail setup/func/SS: -0.026281 ns (at least 0), u_part_7/tile_valid to row_data[41]$_DFF_P_/D; 23 of 17251 endpoints miss, by 0.3076 ns in all
+   PASS  ir           2 of 2 items passed, 1089 s
+   FAIL  clocks       14 of 16 items passed, 1353 s
+           fail port_skew/func/SS/clk: 0.063081 ns (at most 0.04545), u_collect.count_q[0]$_SDFF_PN0_/CLK at 0.5767, mean 0.6398; 12 of 1116 port registers over
+           fail port_skew/func/TT/clk: 0.046127 ns (at most 0.04545), u_collect.count_q[0]$_SDFF_PN0_/CLK at 0.4559, mean 0.502; 7 of 1116 port registers over
+   PASS  drc          3 of 3 items passed, 2613 s
+   SIGNOFF FAIL evc_inter_1100 (not signed off): 28 passed; failed: slack, clocks, record; not applicable: antenna, rebuilt, faults
+
+The static drop is 1.93% on VDD and 1.56% on VSS (limit 2.0%), so the two
+levels sum to 2.73% and 2.29% per rail against 3% (``scripts/check_ir_sum.py``
+passes). The port-register miss is new. Twelve registers of the collector
+at the north end of the spine (``u_collect.count_q[0]`` the earliest) come
+63 ps before the mean at SS once routed, where the clock tree had placed the
+north edge's registers 15 ps before it on its estimates. The branch
+balancing gives them a 25 ps lead (``cts_north_lead``), which the routed
+tree widened, so the next pass has to balance them on the mean instead.
+
+.. image:: img/evc_inter_1100_third_layout.png
+   :width: 450
+   :alt: evc_inter_1100, third pass
+
+Flat timing
+-----------
+
+Flat timing of this pair (``make flat-timing`` and ``make flat-port-table``
+on the two final databases) passes in shift mode at SS and fails in the
+other three runs. The verdicts and the summaries are in
+``runs/excerpts/grade_third_flat.txt``, and the per-bit table is
+``runs/flat_port_budget_grade_third.csv``.
+
+.. list-table:: Flat timing, third pass (ps)
+   :header-rows: 1
+
+   * - run
+     - setup
+     - hold
+     - worst place
+   * - ``func`` SS
+     - -43.1
+     - +18.7
+     - top, ``u_part_7`` ``tile_valid`` into collector row 4
+   * - ``func`` FF
+     - +99.8
+     - -7.1
+     - inside ``u_part_7``: ``et_enable`` and ``fill_write_valid``
+   * - ``shift`` SS
+     - passes
+     - passes
+     -
+   * - ``shift`` FF
+     - +6,508.8
+     - -7.1
+     - as ``func`` FF
+
+Inside the copies setup has 17.4 ps at SS and hold 31.1 ps at SS in
+``func``. At FF two inputs of ``u_part_7``, the north-east copy, miss hold
+by 7.1 ps from top registers on the register tree's late branch
+(``spine_s2_et`` and ``reset_row4_q``, clocked at 325 and 353 ps, against
+a mean of 458 ps inside ``u_part_7``), while
+the top's own sign-off, which times the partition through its view,
+passed hold everywhere. The per-bit table puts ``u_part_7``'s
+``cfg``, ``rst`` and ``tile`` inputs at -7.1, -6.9 and +6.8 ps of hold, and
+its ``tile_valid`` at 590.7 ps outside against the 300 ps budget. The top's
+hold repair needs more margin on the partitions' inputs than the view
+shows, as the 4 to 6 ps that flat timing has cost inside a block elsewhere
+suggested.
+
+Next
+----
+
+The partition stays as signed off. The top needs a fourth pass: the
+collector rows' data gates placed beside their registers, the north edge's
+port registers balanced on the mean, and more hold margin at the
+partitions' inputs, then routing, both ECO rounds, sign-off with
+``--record`` and flat timing again.

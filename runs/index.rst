@@ -491,12 +491,12 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - *Grade Third Pass*
    * - grade third pass, top after both ECO rounds (final database)
      - ``evc_inter_1100``
-     - final, sign-off running
-     - -26.3
-     - -307.9
-     - +4.6
+     - GDS, sign-off FAIL (slack, clocks)
+     - -26.3 (sign-off)
+     - -307.9 (flow)
+     - passes (sign-off)
      - 0
-     - not run
+     - pass
      - 5,746.5 (second ECO round)
      - *Grade Third Pass*
 

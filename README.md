@@ -16,8 +16,8 @@ The top's final layout (run *Top Level: Fourth Layout*) with its eight partition
 **Status.** Releases 1.0 (commit 5fa3055) and 1.1 (commit 132c260) are
 signed off, without a git tag. The 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
-Pass*, built at 8b5adeb). Its top is being built on that partition and has
-not been signed off.
+Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
+fails sign-off on setup and port-register skew.
 
 ## Targets and results
 
@@ -31,7 +31,7 @@ Placement*), the first pass (run *Grade First Pass*, commit cc36a24) and
 the second pass (run *Grade Second Pass*: the partition built at 531daee,
 the top's clock tree and global route at cf28573 and c5e143f) and the third
 pass (run *Grade Third Pass*: the partition's ECO round at 8b5adeb, the
-top's clock tree at a0aa0c2). Power and IR drop rest on the SRAM's abstract
+top at 74b9912). Power and IR drop rest on the SRAM's abstract
 model and are estimates. The run table is `runs/index.rst`.
 
 | target | specification | release 1.0 | release 1.1 (ECO top, released partition) | 1100 MHz grade |
@@ -41,18 +41,18 @@ model and are estimates. The run table is `runs/index.rst`.
 | 8x8 bi units, and seven partitions enabled | reported | 17.0 per 8x8 job | 17.0; 58.1 per 16x16 job with seven | 17.0; 58.1 |
 | fill latency, port to SRAM write in row 4 | at most 5 cycles | 5 | 5 | 5 (on the grade's RTL) |
 | cells, partition and top | ceilings 52,000 and 28,000 | 42,877 and 18,764 after synthesis | top 18,890 after synthesis, 38,932 placed | 42,885 and 18,898 after synthesis (trial 1) |
-| outlines, partition and top | 23,700 and 235,500 um2 | 23,669 and 235,304 um2 | unchanged (`frozen`) | partition 23,669 um2; top kept, not signed off |
+| outlines, partition and top | 23,700 and 235,500 um2 | 23,669 and 235,304 um2 | unchanged (`frozen`) | partition 23,669 um2; top kept (`frozen` passes) |
 | setup at SS, hold at FF, partition | no negative slack | +26.8 ps, +8.9 ps | as released | +10.4 ps, +2.2 ps (shift), third pass |
-| setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -26.3 ps, +4.6 ps, third pass after both ECO rounds (flow's report) |
-| port registers against the mean clock arrival | within 5% of the period | partition 49.0 ps, top 17.2 ps | top 16.2 ps | partition 37.8 ps (limit 45.5 ps), top 32.3 ps in the first pass |
+| setup at SS, hold at FF, top | no negative slack | +7.6 ps, +8.0 ps | +13.6 ps, +4.8 ps | -26.3 ps, hold passes (sign-off, third pass) |
+| port registers against the mean clock arrival | within 5% of the period | partition 49.0 ps, top 17.2 ps | top 16.2 ps | partition 37.8 ps, top 63.1 ps, fails (limit 45.5 ps) |
 | clock-pin slew at TT | at most 60 ps | partition 56.8 ps, top 59.5 ps | top 59.7 ps | partition 59.4 ps, top 53.0 ps in the first pass |
-| flat timing, 8 contexts, `func` and `shift`, SS and FF | no negative slack | passes; worst port bit +21.5 ps | passes; worst port bit +93.1 ps | first pass, all eight: copies pass inside but one endpoint (-0.2 ps hold at FF), the top's endpoints fail (-90.7 ps setup, -140.3 ps hold); every port bit meets setup |
-| static IR drop, VDD and VSS | 1.0% partition, 2.0% top, 3% sum | partition 0.82% and 0.56%, top 1.75% and 1.41%, sum 2.57% and 1.97% | top 1.75% and 1.41%, sum 2.57% and 1.97% | partition 0.805% and 0.734%; top not run |
+| flat timing, 8 contexts, `func` and `shift`, SS and FF | no negative slack | passes; worst port bit +21.5 ps | passes; worst port bit +93.1 ps | third pass: `shift` SS passes; `func` SS -43.1 ps setup at the top; FF -7.1 ps hold on two `u_part_7` inputs |
+| static IR drop, VDD and VSS | 1.0% partition, 2.0% top, 3% sum | partition 0.82% and 0.56%, top 1.75% and 1.41%, sum 2.57% and 1.97% | top 1.75% and 1.41%, sum 2.57% and 1.97% | partition 0.805% and 0.734%, top 1.93% and 1.56%, sum 2.73% and 2.29% |
 | power, workload at TT | reported | partition 77.3 mW, unit 634.6 mW | unit 634.6 mW | partition 85.3 mW (SRAMs at 3.85 mW) |
-| Vt mix | at most 25% SLVT | partition 3.0%, top 5.7% | top 5.8% | not built yet |
-| scan | every chain shifts | 4 partition chains, 36 at the top | 36 at the top | not built yet |
+| Vt mix | at most 25% SLVT | partition 3.0%, top 5.7% | top 5.8% | partition 2.7%, top 7.0% |
+| scan | every chain shifts | 4 partition chains, 36 at the top | 36 at the top | 4 partition chains shift; the top's not run |
 | ECO goals | added at most 354, moved 0, removed 0, rerouted at most 850 | n/a | 327, 0, 0, 807 | n/a |
-| sign-off with `--release` | SIGNOFF PASS | partition 28 checks, top 29 | ECO top 30 checks | partition SIGNOFF PASS with `--record`, 28 checks (not `--release`); top not run since the first pass |
+| sign-off with `--release` | SIGNOFF PASS | partition 28 checks, top 29 | ECO top 30 checks | partition SIGNOFF PASS with `--record`, 28 checks (not `--release`); top FAIL on `slack` and `clocks` (28 pass) |
 
 ## What is closed and what is open
 
@@ -97,13 +97,17 @@ Open:
   branch, so that its registers come at 624 ps and the partitions'
   registers at 620 ps after the clock tree at SS, against release 1.0's
   routed 673.5 ps. The top is built on the signed-off partition to its
-  final database at -26.3 ps setup and +4.6 ps hold after both ECO rounds.
-  Every miss but one (`rst_n` into `axi_wready`, -0.6 ps) is a collector
-  row-4 data register behind `u_part_7/tile_valid`, whose select gates were
-  placed 135 um away beside the row-3 registers that they also read. The
-  top is not signed off, and flat timing of the pair, the own checks on the
-  top's layout, the hand-off views and the release 1.2 build have not run. The build plan's 10.4 hours (runs/release_1_2.rst) is
-  short.
+  final database and fails sign-off on two checks of 30: setup -26.3 ps
+  (23 endpoints, all but one collector row-4 data registers behind
+  `u_part_7/tile_valid`, whose select gates were placed 135 um away beside
+  the row-3 registers that they also read) and port registers 63.1 ps from
+  the mean at SS (twelve collector registers at the north end). Its drop is
+  1.93% and 1.56%, so the levels sum to 2.73% and 2.29%. Flat timing of the
+  pair fails `func` at SS on the same setup paths (-43.1 ps) and both modes
+  at FF on two inputs of `u_part_7` (-7.1 ps hold). The own checks on the
+  top's layout other than Vt mix and the IR sum, the hand-off views and the
+  release 1.2 build have not run. The build plan's 10.4 hours
+  (runs/release_1_2.rst) is short.
 - Content stamps were tried on stand-in databases, not in a full build.
   Since 132c260 the grade has added settings to six scripts that release
   steps read (`flow/load.tcl`, `flow/evc_inter_clock_report.tcl`,
