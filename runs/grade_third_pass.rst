@@ -327,6 +327,34 @@ hold repair needs more margin on the partitions' inputs than the view
 shows, as the 4 to 6 ps that flat timing has cost inside a block elsewhere
 suggested.
 
+Own checks
+----------
+
+The commands of ``make own-checks-1100`` were run one by one on the two
+final databases (the target itself was not run, since its prerequisites
+would have rebuilt release steps in this build folder), and every one
+passed:
+
+.. list-table:: Own checks on the third pass
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Vt mix
+     - partition 2.7% SLVT, top 7.0% (limit 25%)
+   * - scan shift
+     - partition 4 chains, top 36 chains with the partitions' chains inside
+   * - four-state reset
+     - no control output unknown after its reset, in 4 runs
+   * - fill latency
+     - 5 cycles over 544 row-4 beats (limit 5)
+   * - left-out partitions
+     - 8 runs on the grade's RTL pass
+   * - IR sum
+     - 2.73% on VDD, 2.29% on VSS (limit 3%)
+   * - floorplan and scan targets
+     - both levels at placement and at the final database
+
 Next
 ----
 
