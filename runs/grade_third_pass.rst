@@ -273,9 +273,13 @@ levels sum to 2.73% and 2.29% per rail against 3% (``scripts/check_ir_sum.py``
 passes). The port-register miss is new. Twelve registers of the collector
 at the north end of the spine (``u_collect.count_q[0]`` the earliest) come
 63 ps before the mean at SS once routed, where the clock tree had placed the
-north edge's registers 15 ps before it on its estimates. The branch
-balancing gives them a 25 ps lead (``cts_north_lead``), which the routed
-tree widened, so the next pass has to balance them on the mean instead.
+north edge's registers 15 ps before it on its estimates. Seven of them hang
+on ``clkbuf_leaf_4_clk`` at 576.7 to 578.4 ps and five on two repeater nets
+at 604 to 607 ps, all at the spine's north end (y 527 to 541 um), while the
+mean moved from 623.7 ps at the clock tree to 639.8 ps routed. The branch
+balancing gives the north edge's registers a 25 ps lead
+(``cts_north_lead``), which the routed tree widened. The next pass has to
+balance them on the mean, or delay that leaf in the ECO round.
 
 .. image:: img/evc_inter_1100_third_layout.png
    :width: 450
