@@ -514,7 +514,9 @@ cover it and gives no result.
        -66.7 ps and ``u_expand.small4_q`` at -58.7 ps after global
        placement, and whose second, with them, leaves the cones at +260.7
        to +483.7 ps after placement with ideal clocks); the routed grade
-       top is not yet recorded
+       top of run *Grade Third Pass* misses setup at 23 top-level
+       endpoints behind ``u_part_7/tile_valid`` and ``rst_n`` and is not
+       signed off
    * - DR-27
      - Sign-off holds port registers within 5% of the period of the mean
        clock arrival, 45.5 ps at 0.909 ns. The released partition's tile

@@ -1988,5 +1988,7 @@ that buffer into the full rows below the channel, and the partition passes
 sign-off with ``--record`` at 0.805% (run *Grade Third Pass*). The top's
 register tree takes each cluster on its nearest H-tree branch, which brings
 the top's registers to 624 ps at SS after the clock tree (682 ps in the
-second pass). No passing sign-off of the top or flat timing of a consistent
-pair has been recorded yet.
+second pass). That top, routed on the signed-off partition, fails sign-off
+on setup (-26.3 ps, collector row 4 behind ``u_part_7/tile_valid``) and on
+port-register skew (63.1 ps at the spine's north end), and flat timing of
+the pair fails in three of its four runs.
