@@ -515,7 +515,7 @@ cover it and gives no result.
        placement, and whose second, with them, leaves the cones at +260.7
        to +483.7 ps after placement with ideal clocks); the routed grade
        top of run *Grade Third Pass* misses setup at 23 top-level
-       endpoints behind ``u_part_7/tile_valid`` and ``rst_n`` and is not
+       endpoints, the worst behind ``u_part_7/tile_valid``, and is not
        signed off
    * - DR-27
      - Sign-off holds port registers within 5% of the period of the mean

@@ -32,9 +32,9 @@ where straps feed the rails every 5.4 um from both sides. The round then
 routes the block again from its kept guides, as before.
 
 The ECO round's detailed route took 63 minutes this time against 134 in
-the second pass, and ended with no violation. Sign-off with ``--record`` (``make gpart-signoff``, four jobs)
-then passed with 28 checks. Its status lines are in
-``runs/excerpts/grade_third_part_signoff.txt``.
+the second pass, and ended with no violation. Sign-off with ``--record``
+(``make gpart-signoff``, four jobs) then passed with 28 checks. Its status
+lines are in ``runs/excerpts/grade_third_part_signoff.txt``.
 
 .. code-block:: text
 
@@ -73,8 +73,9 @@ The worst drop now sits one row up in the same channel, at
 ``fill_write_data[67]``, where the second pass read 0.816%. The channels
 still take their rails from one side, which the next full hardening's grid
 should change. The hold margin in ``shift`` (+2.2 ps) is below the 4 to
-6 ps that flat timing has cost a block's inside paths elsewhere, so flat
-timing of the pair has to show it.
+6 ps that flat timing has cost a block's inside paths elsewhere. Flat
+timing of the pair (below) misses hold only on two inputs of ``u_part_7``
+that the top drives.
 
 .. image:: img/evc_part_1100_third_layout.png
    :width: 600
@@ -93,7 +94,7 @@ branch balancing takes as its target, was 663 ps at SS, while most
 registers came at 395 to 580 ps. The latest registers were those beside the
 north half of the spine (``spine_s1_valid``, ``job_j0_valid``,
 ``collect_go``, ``u_collect.shown_q``). Their clusters hung on an H-tree
-branch whose buffers ran from the root (262 um) south to 143 um and then
+branch whose buffers ran from the root (y 262 um) south to 143 um and then
 north again through nine repeaters to 434 um. The tree builder had put them
 there because its default lets one branch take at most 60% of a region's
 sinks, and the registers crowd the north half of the spine. Every other
@@ -101,7 +102,7 @@ branch was then delayed to match, by 294 delay buffers in all.
 
 With ``-clustering_unbalance_ratio 1.0`` each branch takes the sinks nearest
 to it. A scratch run on the second pass's placement and the same script
-otherwise gave a target of 537 ps. The partitions' registers (619 ps, with
+otherwise gave a target of 537 ps. The partitions' registers (620 ps, with
 the trunk's pins at 359 to 372 ps and 255 ps inside) are now the latest, so
 the register tree gets three delay stages at its root instead of the
 partition trunk getting three.
@@ -177,8 +178,7 @@ its global route, on paths from the partitions' ``tile_valid`` outputs into
 the collector rows (worst ``u_part_7/tile_valid`` into ``row_data[147]``).
 There a BUFx2 and a BUFx6f from the global route's repair drove 24 fF and
 62 fF (37 loads) at 141 and 121 ps of slew, and a NOR2x1 after them took
-130 ps. The same port's paths into the AXI slave from ``rst_n`` were at
--14.9 ps. The first ECO round's repair sized these up and
+130 ps. Paths from ``rst_n`` into the AXI slave were at -14.9 ps. The first ECO round's repair sized these up and
 put 171 delay cells on scan inputs in shift mode. Its detailed route, which
 keeps the wires of untouched nets, stopped once on a pin without access
 (``u_collect.entry2_data_q[3]``) and was started again with that cell's nets
@@ -194,7 +194,7 @@ global route caused the stop was not tested.
 The first round's route ended with no violation at setup -33.4 ps (TNS
 -421.5 ps) and hold +3.5 ps once extracted, against the +5.2 ps that its
 repair had estimated. All 34 failing endpoints are collector-row data
-registers (``row_data``) behind the partitions' ``tile_valid``. The repair
+registers (``row_data``), the worst of them behind ``u_part_7/tile_valid``. The repair
 times the nets that it changes on placement estimates and the rest on the
 extracted route, and the two disagree on these paths. On the worst one
 (``u_part_7/tile_valid`` into ``row_data[140]`` after the round) the same
@@ -224,13 +224,13 @@ database keeps (``reports/final.txt``):
    setup WNS ps (SS)                 -26.3
    setup TNS ps (SS)                -307.9
    hold WNS ps (FF)                    4.6
-      slack levels bufs  unit      endpoint                  startpoint
-      -26.3      7    3  (top)     row_data[41]$_DFF_P_/D    u_part_7/tile_valid
-      -23.1      9    5  (top)     row_data[140]$_DFF_P_/D   u_part_7/tile_valid
-       -0.6     11    2  (top)     axi_wready$_SDFF_PN0_/D   rst_n
+      slack levels bufs  unit                                 endpoint                                     startpoint
+      -26.3      7    3  (top)                                row_data[41]$_DFF_P_/D                       u_part_7/tile_valid
+      -23.1      9    5  (top)                                row_data[140]$_DFF_P_/D                      u_part_7/tile_valid
+       -0.6     11    2  (top)                                axi_wready$_SDFF_PN0_/D                      rst_n
 
-Every failing endpoint but one is a data register of collector row 4
-behind ``u_part_7/tile_valid``. The row-4 register ``row_data[140]`` (218,
+The ten worst of the 23 failing endpoints are data registers of
+collector row 4 behind ``u_part_7/tile_valid``. The row-4 register ``row_data[140]`` (218,
 448 um) loads either the partitions' tile data or the value of a row-3
 register, ``row_data[300]`` (210, 301 um), and the NOR2 that gates that
 value sits beside ``row_data[300]``. So the select from ``tile_valid`` (pin

@@ -98,7 +98,7 @@ Open:
   registers at 620 ps after the clock tree at SS, against release 1.0's
   routed 673.5 ps. The top is built on the signed-off partition to its
   final database and fails sign-off on two checks of 30: setup -26.3 ps
-  (23 endpoints, all but one collector row-4 data registers behind
+  (23 endpoints, the ten worst collector row-4 data registers behind
   `u_part_7/tile_valid`, whose select gates were placed 135 um away beside
   the row-3 registers that they also read) and port registers 63.1 ps from
   the mean at SS (twelve collector registers at the north end). Its drop is
