@@ -240,7 +240,12 @@ repeaters to the row-4 register. The gate belongs beside its load, where
 only the row-3 value, which has a whole cycle, would take the long way.
 Sizing cannot recover this, and each round's repair judges its own new
 nets on placement estimates, which read these paths 90 ps better than the
-extracted route. Two fixes are open for the next pass. The
+extracted route. A third round, run in a scratch folder with the committed
+``flow/eco.tcl`` on the finished round's database and parasitics (not part
+of the flow, so not in the sign-off above), changed 20 cells, routed 391
+nets again in 23 minutes and read -2.7 ps setup (TNS -2.7 ps, ``rst_n``
+into ``axi_rdata[23]``) and +4.7 ps hold; the collector paths then had
++1.6 ps and more. So the rounds converge, slowly. Two fixes are open for the next pass. The
 collector rows' fences hold only their registers, so the gates of each
 row's data inputs could join their register's fence after synthesis and be
 placed inside it, which means a new placement of the top. Or the ECO round

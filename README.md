@@ -104,8 +104,8 @@ Open:
   the mean at SS (twelve collector registers at the north end). Its drop is
   1.93% and 1.56%, so the levels sum to 2.73% and 2.29%. Flat timing of the
   pair fails `func` at SS on the same setup paths (-43.1 ps) and both modes
-  at FF on two inputs of `u_part_7` (-7.1 ps hold). The own checks pass on
-  both layouts. The hand-off views and the release 1.2 build have not run. The build plan's 10.4 hours
+  at FF on two inputs of `u_part_7` (-7.1 ps hold). A third ECO round, tried
+  outside the flow, reached -2.7 ps. The own checks pass on both layouts. The hand-off views and the release 1.2 build have not run. The build plan's 10.4 hours
   (runs/release_1_2.rst) is short.
 - Content stamps were tried on stand-in databases, not in a full build.
   Since 132c260 the grade has added settings to six scripts that release
