@@ -103,6 +103,9 @@ released on a rising edge of its own clock, with the clocks running.
      - 2 ``aclk`` cycles
      - the AXI slave and its handshake with the core
 
+At power-on, ``rst_n`` and ``aresetn`` must be low together for at least two
+``aclk`` cycles, so that ``PART_EN`` starts at 0xFF.
+
 ``rst_n`` reaches every flip-flop through two registers. The first,
 ``reset_south_q``, sits beside the pin at the south end of the spine and
 feeds six registers: one beside the partition pins of each row,
@@ -124,7 +127,7 @@ again. The first transfer after a reset can then be taken at these edges:
      - first accepted transfer
    * - ``desc_*``, ``fill_*``
      - ``clk`` edge 3. Note that ``fill_ready`` rises only once the first
-       job has been dispatched, at least 22 cycles after its descriptor.
+       job has been dispatched, at least 20 cycles after its descriptor.
    * - AXI4-Lite after ``rst_n``, alone or with ``aresetn``
      - the third ``aclk`` edge after edge 0, which is ``clk`` edge 5 when
        ``rst_n`` rises between two ``aclk`` edges and edge 6 when it rises
@@ -180,7 +183,8 @@ Descriptor source and reconstruction
 
 Motion-vector derivation sends units in decode order, with an affine unit's
 second beat as the next beat after its first. Units must be 8 to 128 luma
-samples wide and high in powers of two, at positions that are multiples of 8.
+samples wide and high in powers of two, at positions that are multiples of 8,
+and lie inside the picture (x + w at most the width, y + h at most the height).
 A refined 16x16 unit takes one beat every 52.5 cycles at full rate, so gaps
 in the descriptor stream are absorbed up to the 64 cycles of 8K120.
 

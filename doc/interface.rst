@@ -221,7 +221,8 @@ through at most one mux level, near its pin.
    * - ``stat_busy``
      - out
      - 1
-     - registered, high while the partition holds a job or a tile
+     - registered, high while the partition holds a job or a tile, and
+       is free while it holds only a window
    * - ``stat_et``
      - out
      - 1
@@ -297,8 +298,9 @@ unit's credit pool is sized.
    * - a unit's descriptor beat taken, with the top idle and a partition
        free
      - its first job sent, the edge at which it leaves J0
-     - 22 ``clk`` cycles for a translational bi-predicted 16x16 unit, 35
-       from the first beat for an affine bi-predicted 16x16 unit with S = 8
+     - 22 ``clk`` cycles for a translational bi-predicted 16x16 unit and 20
+       for a uni-predicted unit, 35 from the first beat for an affine
+       bi-predicted 16x16 unit with S = 8
    * - a job sent
      - the job taken by its partition
      - 0 ``clk`` cycles in row 1, 1 in rows 2 and 3, 2 in row 4
@@ -604,9 +606,12 @@ The registers are 32 bits wide at byte addresses, reached over AXI4-Lite on
      - 0x000000FF
      - partitions that take jobs, below (release 1.1)
 
-The counters wrap at 2^32. A job's number is its position in dispatch order,
-counting from 0 after ``rst_n``, which is the value of ``JOB_COUNT`` just
-before it is dispatched.
+The counters wrap at 2^32. ``UNIT_COUNT`` and ``TILE_COUNT`` count a unit's
+last beat and a tile's transfer from the second ``clk`` edge after it,
+``JOB_COUNT`` counts a job by its first fill beat, and ``ET_COUNT`` counts an
+early termination before the job's first tile. A job's number is its
+position in dispatch order, counting from 0 after ``rst_n``, which is the
+value of ``JOB_COUNT`` just before it is dispatched.
 
 .. list-table:: ``CTRL``
    :header-rows: 1
@@ -643,7 +648,9 @@ before it is dispatched.
      - idle
      - RO
      - intake empty with no unit in expansion, no job or fill outstanding,
-       every partition's ``stat_busy`` low and the collector empty
+       every partition's ``stat_busy`` low and the collector empty. It
+       reads 1 from 8 ``clk`` cycles after the last tile leaves the
+       prediction port, when nothing else is under way.
    * - 1
      - fill_err
      - W1C
@@ -667,13 +674,13 @@ before it is dispatched.
      - width in luma samples
      - 7680
    * - 15:13
-     - reserved
+     - reserved, read as 0
      - 0
    * - 28:16
      - height in luma samples
      - 4320
    * - 31:29
-     - reserved
+     - reserved, read as 0
      - 0
 
 .. list-table:: ``PART_EN``
@@ -847,7 +854,9 @@ the reset chain are in the *Junagadh-MC Specification*, section Resets.
      - an access taken at the first ``aclk`` edge at which ``rst_n`` is
        low, or held in the slave when it falls, completes with SLVERR and is
        not performed, and a read then returns 0 (a ``PART_EN`` write may
-       already have been performed, as under `Where requests meet`_)
+       already have been performed, as under `Where requests meet`_). A
+       write of which only the address or only the data was taken counts
+       as held, and ends with SLVERR once its other half is taken.
      - low, and the response of a transfer in progress is lost
    * - partition ``job_ready``, ``tile_valid``, ``buf_free``, ``stat_busy``,
        ``stat_et``
@@ -860,7 +869,10 @@ slave holds at that edge, waiting or already handed to the ``clk`` domain,
 raises ``axi_rvalid`` at that edge. A read taken at that edge, or one waiting
 behind a write in progress, raises it at the next ``aclk`` edge. An earlier
 read response that still waits for ``axi_rready`` delays it to the ``aclk``
-edge after that response is taken.
+edge after that response is taken. A write cut by ``rst_n`` gets its SLVERR
+at the same edges, with ``axi_bvalid`` and ``axi_bready`` in place of
+``axi_rvalid`` and ``axi_rready``, and a read in progress in place of a
+write.
 
 ``PART_EN`` keeps its value through ``rst_n`` alone and through ``aresetn``
 alone, as described under `Partition enable`_.
@@ -890,12 +902,13 @@ edges:
    * - AXI4-Lite after ``aresetn`` alone
      - the second ``aclk`` edge at which ``aresetn`` is sampled high
 
-Until then the AXI ready signals stay low, so an access offered during the
-reset or just after it waits rather than being refused. ``fill_ready``
-rises only once a job has been sent, which takes at least 22 cycles after
-a descriptor. After ``rst_n`` the configuration has its reset values, so the
-unit takes descriptors at once with ``CTRL.enable`` set and the picture size
-7680 x 4320.
+When ``rst_n`` and ``aresetn`` are released on different edges, the later of
+the two edges applies. Until then the AXI ready signals stay low, so an
+access offered during the reset or just after it waits rather than being
+refused. ``fill_ready`` rises only once a job has been sent, which takes at
+least 20 cycles after a descriptor. After ``rst_n`` the configuration has its
+reset values, so the unit takes descriptors at once with ``CTRL.enable`` set
+and the picture size 7680 x 4320.
 
 When ``aresetn`` is asserted during a write, the write is performed if the
 slave had already handed it to the ``clk`` domain, and is dropped otherwise.

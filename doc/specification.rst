@@ -854,9 +854,10 @@ fill port at 66 to 116 cycles per area, above the 64 of 8K120. A uni-predicted
 job sends its window in its own list's half of each beat and zeros in the
 other, so its beats carry half the data. Three horizontal columns bring the
 partition under 420 cycles for every kind except uni-predicted affine units
-with S = 4 and wide windows. The run record *H_COLS Trial Synthesis* gives
-the partition testbench's cycles per job for its uni, affine and mixed cases
-at ``H_COLS`` 2 and 3.
+with S = 4 and wide windows, and bi-predicted affine 16x16 jobs with S = 8
+and the largest windows (about 427 to 438 cycles). The run record *H_COLS
+Trial Synthesis* gives the partition testbench's cycles per job for its uni,
+affine and mixed cases at ``H_COLS`` 2 and 3.
 
 Resets
 ======
@@ -884,6 +885,9 @@ flip-flops have no asynchronous reset, so no register of the design has one.
      - 2 ``aclk`` cycles
      - the AXI slave and its handshake with the ``clk`` domain
      - the core, its configuration and its traffic
+
+At power-on, ``rst_n`` and ``aresetn`` must be low together for at least two
+``aclk`` cycles, so that ``PART_EN`` starts at 0xFF.
 
 Reset chain
 -----------
