@@ -231,6 +231,7 @@ PE_BENCH_SOURCES := signoff/evc_inter_part_enable.toml signoff/evc_inter.limits.
 PE_SIGNOFF_SOURCES := $(PE_BENCH_SOURCES) designs/evc_inter_part_enable.json $(MODEL) constraints/evc_inter_func.sdc \
   constraints/evc_inter_shift.sdc flow/evc_inter_config.tcl flow/evc_inter_part_enable_config.tcl
 PE_RELEASED_SOURCES := $(PE_BENCH_SOURCES) designs/evc_inter_part_enable_released.json
+PE_POWER_ON_SOURCES := $(PE_BENCH_SOURCES) $(PE_POWER_ON)
 FLAT_SOURCES := scripts/flat_timing.tcl scripts/flat_port_table.tcl flow/flat.mk flow/asap7.tcl \
   constraints/evc_inter_func.sdc constraints/evc_inter_shift.sdc signoff/evc_part.toml signoff/evc_part.limits.toml
 OWN_CHECK_SOURCES := $(filter scripts/check_% rtl/% tb/% tests/%,$(RELEASE_SOURCES)) $(FLOW_COMMON) \
@@ -261,7 +262,7 @@ define passed
 endef
 
 signoff-runs: $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/top-signoff$(PASS_TAG) $(PASSED)/pe-signoff$(PASS_TAG) \
-  $(PASSED)/pe-bench-released
+  $(PASSED)/pe-bench-released $(PASSED)/pe-power-on
 
 signoff-checks: $(PASSED)/flat-release $(PASSED)/flat-part-enable $(PASSED)/own-checks $(PASSED)/own-checks-pe
 
@@ -278,6 +279,9 @@ $(PASSED)/pe-signoff$(PASS_TAG): $(filter-out build/signoff/%,$(PE_SIGNOFF_READS
 
 $(PASSED)/pe-bench-released: $(PE_COPY)/applied $(call src,$(PE_RELEASED_SOURCES))
 	$(call passed,pe-bench-released,$(PE_RELEASED_SOURCES))
+
+$(PASSED)/pe-power-on: $(PE_COPY)/applied $(PE)/synth.v $(PE)/final.odb $(call src,$(PE_POWER_ON_SOURCES))
+	$(call passed,pe-power-on,$(PE_POWER_ON_SOURCES) $(PE)/synth.v $(PE)/final.odb)
 
 $(PASSED)/flat-release: $(TOP)/final.odb $(PART)/final.odb $(call src,$(FLAT_SOURCES))
 	$(call passed,flat-release,$(FLAT_SOURCES) $(FLAT_RELEASE_READS))

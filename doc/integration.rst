@@ -517,12 +517,14 @@ around release 1.0 takes release 1.1 without change.
 
 For the SoC, release 1.1 differs from release 1.0 in these points:
 
-* ``PART_EN`` returns to 0xFF only while ``rst_n`` and ``aresetn`` are low
+* ``PART_EN`` returns to 0xFF while ``rst_n`` and ``aresetn`` are low
   together (two ``aclk`` cycles are always enough), and keeps its value
   through either reset alone, so that a partition mapped out by software
   stays out. A power-on reset that holds both low together therefore
   leaves every partition enabled, and software that never writes
-  ``PART_EN`` sees release 1.0's behaviour. A read of 0x024 returns
+  ``PART_EN`` sees release 1.0's behaviour. After a power-on with the two
+  resets apart, ``PART_EN`` keeps the value that it powered up with, except
+  that 0 becomes 0xFF at the next ``clk`` edge. A read of 0x024 returns
   ``PART_EN`` in bits 7:0 where release 1.0 answered SLVERR.
 * For that rule ``aresetn`` is also sampled by one flip-flop on ``aclk``
   inside the unit.

@@ -751,12 +751,16 @@ its clock gates stay off while it receives no job.
 * Setting a bit again returns the partition to dispatch at the next
   decision, with the credits that it holds: both, once every job sent to it
   has released its buffer.
-* ``part_en`` returns to 0xFF only while ``rst_n`` and ``aresetn`` are low
+* ``part_en`` returns to 0xFF while ``rst_n`` and ``aresetn`` are low
   together, so a partition that software has mapped out stays out through
   either reset alone. It is set at every ``clk`` edge at which both are seen
   low: ``rst_n`` at the end of the core's reset chain, ``aresetn`` through a
   register on ``aclk``. Both resets low together for two ``aclk`` cycles are
   always enough.
+* No write leaves ``part_en`` at 0, so it can hold 0 only after power-up. It
+  is then set to 0xFF at the next ``clk`` edge, with or without a reset, so
+  the unit always has a partition that takes jobs. Any other power-up value
+  stays until both resets are low together or software writes ``PART_EN``.
 
 With n partitions enabled, and the ports keeping up, the unit delivers a
 refined bi-predicted 16x16 job every 420/n cycles or faster, because each

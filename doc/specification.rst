@@ -766,13 +766,14 @@ Configuration
 -------------
 
 Configuration registers are in the ``clk`` domain and are cleared only by
-``rst_n``, except ``PART_EN`` (release 1.1), which returns to 0xFF only while
-``rst_n`` and ``aresetn`` are low together. Its reset term takes ``rst_n``
-from ``reset_top_q`` and ``aresetn`` through one register on ``aclk``,
-because the ``aresetn`` port leaves only half of the ``aclk`` period after
-its input delay and so cannot reach a ``clk`` register directly. Picture size and the refinement enable are taken into each unit at
-intake, and the early-termination enable reaches the partitions through the
-spine registers. Configuration, apart from ``CTRL.enable``, can be written
+``rst_n``, except ``PART_EN`` (release 1.1), which returns to 0xFF while
+``rst_n`` and ``aresetn`` are low together, and also from 0, which only
+power-up can leave. Its reset term takes ``rst_n`` from ``reset_top_q`` and
+``aresetn`` through one register on ``aclk``, because the ``aresetn`` port
+leaves only half of the ``aclk`` period after its input delay and so cannot
+reach a ``clk`` register directly. Picture size and the refinement enable are
+taken into each unit at intake, and the early-termination enable reaches the
+partitions through the spine registers. Configuration, apart from ``CTRL.enable``, can be written
 only while the unit is idle, so all partitions see one value for the whole of
 a stream and no timing exception is needed. The register map and its rules
 are in the *Junagadh-MC Interface Specification*, section Registers.
@@ -1517,6 +1518,33 @@ write of 0 taken, ``part_en`` cleared by either reset alone, a left-out
 partition's ``buf_free`` or ``stat_et`` ignored at once). These figures come
 from the working checkout's runs on the patched copy, recorded in run
 *Partition Enable ECO*.
+
+A power-on in which the two resets are never low together has a bench of
+its own, ``tb/evc_inter_power_on_tb.sv``, in the design file
+``designs/evc_inter_part_enable_power_on.json`` (and
+``designs/evc_inter_1100_power_on.json`` on the grade's copy). Its runs start
+from a random power-up state (``+verilator+rand+reset+2`` with a fixed seed),
+since a start of zeros holds the reset chain and the ``aresetn`` register in
+reset at the first edges, which acts as both resets together. The seeds are
+chosen so that ``part_en`` powers up at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - power_on_apart, power_on_apart_aresetn_first
+     - ``rst_n`` alone for 4 ``clk`` cycles, then 3 cycles later ``aresetn``
+       alone for 2 ``aclk`` cycles (or the other order), ``PART_EN`` not 0
+       when read 8 cycles later, then the ``mixed`` case at full rate with
+       every tile checked in decode order, ``STATUS`` and the counters at
+       the end
+   * - power_on_together
+     - the same stream after both resets low together, with ``PART_EN`` at
+       0xFF
+
+CI runs this design file's bench on the sources, and ``make signoff`` runs
+it on the synthesis and the ECO's final netlist as well (``gatesim``).
 
 Known deviations from the standard
 ==================================

@@ -130,7 +130,13 @@ set axi_reset_n [output_of $axi_reset]
 # register outputs: reset_top is high in reset.
 set anchor $credit(0,0)
 set active [gate INVx1 active [list A $reset_top]]
-set both_resets_n [gate NAND2x1 both_resets_n [list A $reset_top B $axi_reset_n]]
+set both_resets [gate AND2x2 both_resets [list A $reset_top B $axi_reset_n]]
+
+# PART_EN at 0, which only power-up can leave, is set like a reset of
+# both domains: every inverted output high
+set empty_low [gate AND4x1 empty_low [list A $enable_n(0) B $enable_n(1) C $enable_n(2) D $enable_n(3)]]
+set empty_high [gate AND4x1 empty_high [list A $enable_n(4) B $enable_n(5) C $enable_n(6) D $enable_n(7)]]
+set set_all_n [gate AOI21x1 set_all_n [list A1 $empty_low A2 $empty_high B $both_resets]]
 
 # Address 0x024 is word 9 (bits 0 and 3 set, the rest clear), decoded
 # beside the response registers
@@ -162,11 +168,12 @@ set allowed [gate NAND2x1 allowed [list A $zero_low B $zero_high]]
 set load [gate AND2x2 load [list A $write B $allowed]]
 set load_n [gate INVx1 load_n [list A $load]]
 
-# PART_EN: set while both resets are low, else loaded by a performed write
+# PART_EN: set while both resets are low or while it holds 0, else loaded
+# by a performed write
 for {set p 0} {$p < 8} {incr p} {
   set anchor $enable_flop($p)
   set next_n [gate AO22x1 enable_next_n_$p [list A1 $load A2 $written_n($p) B1 $load_n B2 $enable_n($p)]]
-  [$enable_flop($p) findITerm D] connect [gate NAND2x1 enable_d_$p [list A $both_resets_n B $next_n]]
+  [$enable_flop($p) findITerm D] connect [gate NAND2x1 enable_d_$p [list A $set_all_n B $next_n]]
   set enable($p) [gate INVx1 enable_$p [list A $enable_n($p)]]
 }
 

@@ -214,7 +214,7 @@ gtop-signoff: $(GTOP)/final.gds $(GTOP)/reports/final_clock.txt $(GPART_FINAL_VI
 	signoff run signoff/evc_inter_1100.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/evc_inter_1100
 
 # Flat timing of the grade's pair in all eight contexts, with its per-bit table
-.PHONY: flat-1100 own-checks-1100 gtop-bench-released signoff-1100 signoff-runs-1100 signoff-checks-1100
+.PHONY: flat-1100 own-checks-1100 gtop-bench-released gtop-power-on signoff-1100 signoff-runs-1100 signoff-checks-1100
 flat-1100: $(GTOP)/final.odb $(GPART)/final.odb
 	$(MAKE) flat-timing FLAT_TOP=$(GTOP) FLAT_PART=$(GPART) FLAT_OUT=build/flat/grade_1100 FLAT_GRADE=_1100
 	$(MAKE) flat-port-table FLAT_TOP=$(GTOP) FLAT_PART=$(GPART) FLAT_OUT=build/flat/grade_1100 \
@@ -224,6 +224,12 @@ flat-1100: $(GTOP)/final.odb $(GPART)/final.odb
 gtop-bench-released: $(GRADE)/applied
 	signoff run signoff/evc_inter_1100.toml -D design=designs/evc_inter_1100_released.json \
 	  --only lock,design,bench --out build/signoff/evc_inter_1100_released
+
+# The power-on runs on the grade's copy, its synthesis and its final netlist
+GTOP_POWER_ON := designs/evc_inter_1100_power_on.json
+gtop-power-on: $(GRADE)/applied $(GTOP)/synth.v $(GTOP)/final.odb
+	signoff run signoff/evc_inter_1100.toml -D design=$(GTOP_POWER_ON) -j $(BACKEND_THREADS) \
+	  --only lock,design,bench,gatesim --out build/signoff/evc_inter_1100_power_on
 
 # The project's own checks on the grade: Vt mix, scan shift through every
 # chain, four-state reset, fill latency and the left-out partitions' pins on
@@ -256,6 +262,7 @@ GTOP_SIGNOFF_SOURCES := signoff/evc_inter_1100.toml signoff/evc_inter_1100.limit
   $(GRADE_COPY_SOURCES) $(GRADE_MODEL) constraints/evc_inter_1100_func.sdc constraints/evc_inter_1100_shift.sdc \
   flow/evc_inter_config.tcl flow/evc_inter_1100_config.tcl
 GTOP_RELEASED_SOURCES := $(GTOP_SIGNOFF_SOURCES) designs/evc_inter_1100_released.json
+GTOP_POWER_ON_SOURCES := $(GTOP_SIGNOFF_SOURCES) $(GTOP_POWER_ON)
 GFLAT_SOURCES := $(FLAT_SOURCES) constraints/evc_inter_1100_func.sdc constraints/evc_inter_1100_shift.sdc \
   signoff/evc_part_1100.toml signoff/evc_part_1100.limits.toml
 GOWN_CHECK_SOURCES := $(OWN_CHECK_SOURCES) $(GRADE_COPY_SOURCES) flow/evc_part_1100_config.tcl \
@@ -272,7 +279,8 @@ GOWN_CHECK_READS := $(foreach level,$(GPART) $(GTOP),$(level)/synth.v $(level)/f
 signoff-1100: signoff-runs-1100 signoff-checks-1100
 	@echo "make signoff-1100: every sign-off run, flat-timing run and own check of the grade passed"
 
-signoff-runs-1100: $(PASSED)/gpart-signoff$(PASS_TAG) $(PASSED)/gtop-signoff$(PASS_TAG) $(PASSED)/gtop-bench-released
+signoff-runs-1100: $(PASSED)/gpart-signoff$(PASS_TAG) $(PASSED)/gtop-signoff$(PASS_TAG) $(PASSED)/gtop-bench-released \
+  $(PASSED)/gtop-power-on
 
 signoff-checks-1100: $(PASSED)/flat-1100 $(PASSED)/own-checks-1100
 
@@ -286,6 +294,9 @@ $(PASSED)/gtop-signoff$(PASS_TAG): $(filter-out build/signoff/%,$(GTOP_SIGNOFF_R
 
 $(PASSED)/gtop-bench-released: $(GRADE)/applied $(call src,$(GTOP_RELEASED_SOURCES))
 	$(call passed,gtop-bench-released,$(GTOP_RELEASED_SOURCES))
+
+$(PASSED)/gtop-power-on: $(GRADE)/applied $(GTOP)/synth.v $(GTOP)/final.odb $(call src,$(GTOP_POWER_ON_SOURCES))
+	$(call passed,gtop-power-on,$(GTOP_POWER_ON_SOURCES) $(GTOP)/synth.v $(GTOP)/final.odb)
 
 $(PASSED)/flat-1100: $(GTOP)/final.odb $(GPART)/final.odb $(call src,$(GFLAT_SOURCES))
 	$(call passed,flat-1100,$(GFLAT_SOURCES) $(GFLAT_READS))

@@ -3,15 +3,15 @@
 GRADE_OUT := build/signoff
 GRADE_PLACE_THREADS ?= $(THREADS)
 
-.PHONY: ci-1100 ci-1100-bench-part ci-1100-bench-top ci-1100-bench-top-released ci-1100-bench \
+.PHONY: ci-1100 ci-1100-bench-part ci-1100-bench-top ci-1100-bench-top-released ci-1100-bench-top-power-on ci-1100-bench \
   ci-1100-mutants-part ci-1100-mutants-top ci-1100-coverage ci-1100-part-gpl ci-1100-part-views \
   ci-1100-early-part ci-1100-early-top ci-1100-early own-checks-1100-rtl equiv-1100 equiv-1100-selftest
 
 ci-1100:
 	THREADS=$(THREADS) PLACE_THREADS=$(GRADE_PLACE_THREADS) scripts/ci_grade.sh
 
-# Lock, design and bench of both levels, the top with both of its design files
-ci-1100-bench: ci-1100-bench-part ci-1100-bench-top ci-1100-bench-top-released
+# Lock, design and bench of both levels, the top with its three design files
+ci-1100-bench: ci-1100-bench-part ci-1100-bench-top ci-1100-bench-top-released ci-1100-bench-top-power-on
 
 ci-1100-bench-part: $(GRADE)/applied
 	signoff run signoff/evc_part_1100.toml --only lock,design,bench --out $(GRADE_OUT)/ci_part_1100_bench
@@ -22,6 +22,10 @@ ci-1100-bench-top: $(GRADE)/applied
 ci-1100-bench-top-released: $(GRADE)/applied
 	signoff run signoff/evc_inter_1100.toml --only lock,design,bench -D design=designs/evc_inter_1100_released.json \
 	  --out $(GRADE_OUT)/ci_inter_1100_released_bench
+
+ci-1100-bench-top-power-on: $(GRADE)/applied
+	signoff run signoff/evc_inter_1100.toml --only lock,design,bench -D design=$(GTOP_POWER_ON) \
+	  --out $(GRADE_OUT)/ci_inter_1100_power_on_bench
 
 # Mutants and coverage
 ci-1100-mutants-part: $(GRADE)/applied

@@ -62,7 +62,7 @@ $(PE)/final.png: $(PE)/final.gds $(TOP)/final.odb $(call src,flow/evc_inter_part
 	  -rd start_def=$(TOP)/final.def -rd final_def=$(PE)/final.def -rd out=$@ -rd zoom_out=$(PE)/final_spine.png -rd width=900
 
 # Sign-off of the ECO top with the released partition
-.PHONY: pe-signoff pe-bench pe-bench-released own-checks-pe
+.PHONY: pe-signoff pe-bench pe-bench-released pe-bench-power-on pe-power-on own-checks-pe
 pe-signoff: $(PE)/final.gds
 	signoff run signoff/evc_inter_part_enable.toml -j $(TOP_THREADS) $(SIGNOFF_ARGS) --out build/signoff/evc_inter_part_enable
 
@@ -75,6 +75,18 @@ pe-bench: $(PE_COPY)/applied
 pe-bench-released: $(PE_COPY)/applied
 	signoff run signoff/evc_inter_part_enable.toml -D design=designs/evc_inter_part_enable_released.json \
 	  --only lock,design,bench --out build/signoff/part_enable_released_bench
+
+# The power-on runs, in which the two resets come apart from a power-up
+# start, have a design file of their own: on the sources in CI, and on the
+# synthesis and the ECO's final netlist as well in make signoff
+PE_POWER_ON := designs/evc_inter_part_enable_power_on.json
+pe-bench-power-on: $(PE_COPY)/applied
+	signoff run signoff/evc_inter_part_enable.toml -D design=$(PE_POWER_ON) \
+	  --only lock,design,bench --out build/signoff/part_enable_power_on_bench
+
+pe-power-on: $(PE_COPY)/applied $(PE)/synth.v $(PE)/final.odb
+	signoff run signoff/evc_inter_part_enable.toml -D design=$(PE_POWER_ON) -j $(BACKEND_THREADS) \
+	  --only lock,design,bench,gatesim --out build/signoff/part_enable_power_on
 
 # The project's own checks on the ECO top: the chains with their new
 # lengths, four-state reset, fill latency and the left-out partitions' pins

@@ -49,6 +49,7 @@ step vt_mix_top tclsh scripts/check_vt_mix.tcl build/evc_inter/synth.v
 step part_enable_synth make pe-synth
 step part_enable_bench make pe-bench
 step part_enable_released_bench released_bench
+step part_enable_power_on_bench make pe-bench-power-on
 step ir_sum_self_test python3 scripts/check_ir_sum.py --selftest
 step grade_1100 grade_lane
 

@@ -37,6 +37,7 @@ main_lane() {
   step bench_part_1100 make ci-1100-bench-part
   step bench_top_1100 make ci-1100-bench-top
   step bench_top_1100_released make ci-1100-bench-top-released
+  step bench_top_1100_power_on make ci-1100-bench-top-power-on
   step part_gpl_1100 make ci-1100-part-gpl GRADE_PLACE_THREADS="$place_threads"
   step early_part_1100 make ci-1100-early-part
   step top_synth_1100 make gtop-synth

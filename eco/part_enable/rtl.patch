@@ -220,15 +220,17 @@ Partition enable (PART_EN at 0x024) on the released top; make applies it with pa
  
    assign clear_fill_err = write && (request_address == STATUS_INDEX) && request_strobe[0] && request_data[1];
    assign clear_desc_err = write && (request_address == STATUS_INDEX) && request_strobe[0] && request_data[2];
-@@ -105,6 +113,17 @@
+@@ -105,6 +113,19 @@
      end
    end
  
 +  // partition enable
 +  // Only both resets together enable every partition again, so a partition mapped out by software stays out through
-+  // rst_n alone or aresetn alone. The slave starts no access while either reset is low.
++  // rst_n alone or aresetn alone. The slave starts no access while either reset is low. No write leaves 0, so 0 can
++  // only be a power-up value. It is replaced by 0xFF at the next edge, because with no partition enabled no job is
++  // ever dispatched.
 +  always_ff @(posedge clk) begin
-+    if (!rst_n && !axi_reset_n) begin
++    if ((!rst_n && !axi_reset_n) || (part_en_q == 8'd0)) begin
 +      part_en_q <= 8'hff;
 +    end else if (write && (request_address == PART_EN_INDEX) && !part_en_refused) begin
 +      part_en_q <= part_en_written;
@@ -238,7 +240,7 @@ Partition enable (PART_EN at 0x024) on the released top; make applies it with pa
    // events are registered here first, away from the ports and the partitions
    // Tiles are delivered at the north end, so tile_event_q sits beside the
    // prediction port and tile_step_q carries the event to the counter.
-@@ -196,6 +215,7 @@
+@@ -196,6 +217,7 @@
        JOB_COUNT_INDEX:  read_data = job_count_q;
        TILE_COUNT_INDEX: read_data = tile_count_q;
        ET_COUNT_INDEX:   read_data = et_count_q;
@@ -246,7 +248,7 @@ Partition enable (PART_EN at 0x024) on the released top; make applies it with pa
        default:          read_data = 32'd0;
      endcase
    end
-@@ -212,7 +232,8 @@
+@@ -212,7 +234,8 @@
        acknowledge_q       <= 1'b1;
        acknowledge_error_q <= write && (!writable
                               || ((request_address == CTRL_INDEX) && ctrl_refused)
@@ -256,7 +258,7 @@ Partition enable (PART_EN at 0x024) on the released top; make applies it with pa
        acknowledge_data_q  <= read ? read_data : 32'd0;
      end
    end
-@@ -231,5 +252,6 @@
+@@ -231,5 +254,6 @@
    assign ctrl_et           = ctrl_q[2];
    assign picture_width     = width_q;
    assign picture_height    = height_q;

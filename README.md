@@ -14,7 +14,12 @@ be an 1100 MHz grade of release 1.1's function.
 The top's final layout (run *Top Level: Fourth Layout*) with its eight partitions.
 
 **Status.** Releases 1.0 (commit 5fa3055) and 1.1 (commit 132c260) are
-signed off, without a git tag. The 1100 MHz grade (release 1.2) is not
+signed off, without a git tag. Release 1.1 stops dispatching after a
+power-on in which `rst_n` and `aresetn` are never low together, when
+`PART_EN` powers up at 0. Release 1.1.1 mends this in the partition-enable
+patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its benches
+pass on the sources; its ECO layout and sign-off have not run yet. The
+1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
 fails sign-off on setup and port-register skew.
@@ -70,6 +75,10 @@ Closed:
   release stage stale (run *Release 1.1: Clean Build*).
 
 Open:
+- Release 1.1.1 (the `PART_EN` mend): the ECO on the released top, its
+  sign-off with `--release`, the power-on runs on its netlists, flat timing
+  in all eight contexts, the own checks and the hand-off views have not run
+  yet. Release 1.1 as signed off is built by `make` at commit 132c260.
 - Release 1.1's thin margins: hold +4.8 ps at FF on the ECO's own `aresetn`
   sample register, 807 nets rerouted against the bound of 850, and clock-pin
   slew 59.7 ps at TT against 60 ps.
@@ -123,11 +132,12 @@ The test command, which CI runs through `.ci/run`:
     make ci THREADS=8
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the patched copy's synthesis and its bench in both
-release 1.1 design files, the partition through global placement with the
+checks at both levels, the patched copy's synthesis and its bench in its
+three design files (release 1.1's runs, the released runs, the power-on
+runs), the partition through global placement with the
 floorplan check, the early sign-off runs, and the model, Vt-mix,
 fill-latency and IR-sum checks. The grade's lock, design, bench, mutant and
-coverage checks of both levels (the top with both of its design files), its
+coverage checks of both levels (the top with its three design files), its
 partition through global placement, its early runs, its own checks on
 RTL and netlists and the equivalence proofs of its changed modules against
 release 1.1's (`make equiv-1100`) run beside them in a lane of their own
