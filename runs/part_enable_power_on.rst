@@ -1,0 +1,77 @@
+Release 1.1.1: PART_EN Power-On Mend
+====================================
+
+Release 1.1 set ``PART_EN`` to 0xFF only while ``rst_n`` and ``aresetn``
+were low together. The Integration Notes allow the two resets alone and in
+either order, so after a power-on in which they never overlap the register
+kept its power-up value. At 0 the dispatcher found no partition with a
+credit: the unit took the first descriptors, ``desc_ready`` then stayed low,
+``fill_ready`` never rose and no tile came, with ``STATUS.idle`` at 0 and no
+error bit. A release 1.0 driver never writes ``PART_EN``, so it could not
+recover.
+
+The fix
+-------
+
+No write leaves ``PART_EN`` at 0, so that value can only come from
+power-up. The partition-enable patch now also takes the set term while the
+register holds 0 (``eco/part_enable/rtl.patch``, block "partition enable"
+of ``evc_inter_regs.sv``), and the grade's patch carries the same term into
+its next-value logic. A partition that software has mapped out still stays
+out through either reset alone. Any other power-up value stays until both
+resets are low together or software writes the register, which the
+Integration Notes now state as the power-on rule.
+
+In the ECO edit the NAND2 of both resets at the eight D inputs is replaced
+by an AOI21 of both resets and two AND4 of the flops' inverted outputs, so
+the edit adds three cells more than release 1.1's.
+
+The bench
+---------
+
+``tb/evc_inter_power_on_tb.sv`` drives the sequence of the fault: from a
+power-up start, ``rst_n`` low for 4 ``clk`` cycles, 3 cycles later
+``aresetn`` low for 2 ``aclk`` cycles (or the other order), a read of
+``PART_EN`` 8 cycles later, then the ``mixed`` case (30 units, 90 jobs,
+1,338 tiles, translational and affine, 8x8 to 32x32) at full rate, each
+tile checked in decode order. A start of zeros does not show the fault,
+since the reset chain and the ``aresetn`` register then start in reset and
+act as both resets together at the first edges. The runs therefore start
+from Verilator's random state with a fixed seed, chosen from a scan of
+seeds 1 to 400 on the unmended copy: 4 seeds power ``PART_EN`` up at 0 and
+hang, 315 give other values and pass (8 of them with one partition), and 81
+stop at 1 to 4 ns on an assertion of ``evc_inter_collect_row.sv`` before any
+reset has acted.
+
+.. code-block:: text
+
+   PART_EN after power-on: 00000000
+   ERROR edge 38: PART_EN reads 0 after power-on, so no partition takes jobs
+   stall: desc_ready last high at edge 119, fill_ready at -1, 0 windows taken
+   ERROR edge 20128: no progress for 20000 cycles with PART_EN 00000000: 1 of 44 descriptor beats, 0 of 2394 fill beats, 0 of 1338 tiles, STATUS 00000000
+   BENCH FAIL
+
+That is ``power_on_apart`` before the mend, in ``signoff run
+signoff/evc_inter_part_enable.toml -D
+design=designs/evc_inter_part_enable_power_on.json --only
+lock,design,bench``; ``power_on_apart_aresetn_first`` fails the same way,
+and so do both on the grade's copy (``designs/evc_inter_1100_power_on.json``
+with ``signoff/evc_inter_1100.toml``). ``power_on_together`` passes from
+the same start, reading 0xFF and delivering every tile in 4,114 cycles, so
+the failure is the design's and not the bench's.
+
+After the mend both configurations pass 7 of 7 bench items, and both apart
+runs read ``PART_EN`` as 0xFF, which shows that their start still holds 0
+(any other start value would read back as it is). Seeds 1 to 200 of
+``power_on_apart`` on the mended copy: 163 pass, none fails, 60 read 0xFF,
+and 37 stop on the same collector-row assertion before any reset. That
+assertion is guarded by the port reset register, which itself starts
+random, so it judges state from before the first reset. It is listed here
+and not changed, because the released RTL stays as it is.
+
+On the mended copies the locked benches and the earlier design files still
+pass: the patched bench (``make pe-bench``), the released runs on it, the
+grade's top in its three design files, ``make equiv-1100`` (6 of 6 top
+proofs, 4 of 4 partition proofs) and ``scripts/check_part_quiet.sh`` on the
+patched RTL. The mutant check of ``evc_inter_part_enable`` passes with the
+survivors of release 1.1 (``--only mutants``, 1,190 s).
