@@ -421,7 +421,7 @@ module evc_inter_power_on_tb;
   endtask
 
   // Registers after the power-on. rst_n clears every register but PART_EN,
-  // which only both resets together set to FF.
+  // which keeps a power-up value other than 0 unless both resets come together.
   task automatic check_power_on();
     if (rst_low_edges != RESET_CYCLES || areset_low_edges != ARESET_CYCLES)
       fail($sformatf("bench: rst_n low at %0d clk edges and aresetn at %0d aclk edges", rst_low_edges, areset_low_edges));
