@@ -27,12 +27,12 @@ $(TOP)/route.odb: $(TOP)/grt.odb $(call src,flow/route.tcl) $(TOP_DEPS)
 	$(call openroad,evc_inter,route,flow/route.tcl)
 
 $(TOP)/eco.odb: $(TOP)/route.odb $(call src,flow/eco.tcl flow/eco_scan_hold.tcl) $(TOP_DEPS)
-	$(call eco,evc_inter)
+	$(call eco,evc_inter,,,ECO_KEEP_BUFFERS=1)
 
 # A second round on the first round's routed database, for what that
 # round's route left
 $(TOP)/eco_fix.odb: $(TOP)/eco.odb $(call src,flow/eco.tcl flow/eco_scan_hold.tcl) $(TOP_DEPS)
-	$(call eco,evc_inter,eco,eco_fix)
+	$(call eco,evc_inter,eco,eco_fix,ECO_KEEP_BUFFERS=1)
 
 $(TOP)/final.odb: $(TOP)/eco_fix.odb $(call src,flow/finish.tcl) $(TOP_DEPS)
 	$(call openroad,evc_inter,finish,flow/finish.tcl)

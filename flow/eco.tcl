@@ -66,7 +66,12 @@ if {$step eq "extract"} {
   # Slew and capacitance first: the long nets from the fill and job input
   # buffers and to the output port buffers are resized or split here
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+  # A level may keep every buffer of the routed database (ECO_KEEP_BUFFERS):
+  # in the top's rebuild the first buffer removed left a pin that its global
+  # route no longer reached, and the repair stopped on GRT-0703
+  set setup_args {}
+  if {[info exists ::env(ECO_KEEP_BUFFERS)] && $::env(ECO_KEEP_BUFFERS)} { lappend setup_args -skip_buffer_removal }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$setup_args
   report_eco design
 
   unset_dont_use $hold_cells

@@ -499,6 +499,26 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - pass
      - 5,746.5 (second ECO round)
      - *Grade Third Pass*
+   * - release 1.0 rebuilt on a new machine, partition (final database)
+     - ``evc_part``
+     - GDS, sign-off PASS with ``--release``
+     - +27.6 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - pass
+     - 8,184.0 (sign-off)
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.0 rebuilt on a new machine, top to its first ECO round
+     - ``evc_inter``
+     - detailed route; ECO repair stopped (GRT-0703)
+     - -81.9 (extracted)
+     - -701.4
+     - -18.4
+     - 0
+     - not run
+     - 5,595.5 (global route)
+     - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -75,3 +75,75 @@ grade's top in its three design files, ``make equiv-1100`` (6 of 6 top
 proofs, 4 of 4 partition proofs) and ``scripts/check_part_quiet.sh`` on the
 patched RTL. The mutant check of ``evc_inter_part_enable`` passes with the
 survivors of release 1.1 (``--only mutants``, 1,190 s).
+
+The layout
+----------
+
+The ECO edits the released top's final database, which a new machine
+rebuilds with ``make``. That rebuild started from an empty ``build/``
+(``make -j2 build/evc_inter/final.gds build/evc_part/final.gds``, 23:07 to
+03:14 UTC) and did not reach the top's final database, so the edit, its
+route, the ``--release`` sign-off, the power-on runs on the netlists, flat
+timing, the own checks and the hand-off views of release 1.1.1 did not run.
+
+The partition matches run *Partition Fifth Layout* through its global
+route (49,854 cells and +7.3/+4.8 ps after the clock tree, 53,517 cells and
++11.3/+5.6 ps after global route, as recorded), then parts from it. Its
+routed and extracted database reads +25.5 ps setup and -0.2 ps hold with 2
+slew pins and 57,422 cells where the record has +24.4 ps, +1.6 ps, 2 and
+57,422, and its ECO round ends with 53,552 cells against 53,562. The sign-off
+of the rebuilt partition with ``--release`` passes (29 checks, ``record``
+15 of 15 within 2%): setup +27.6 ps, hold +7.0 ps, drop 0.82%, port
+registers 49.3 ps from the mean, power 77.3 mW, against the release's
++26.8 ps, +8.9 ps, 0.82%, 49.0 ps and 77.3 mW. The sources that these
+stages read are those of the release but for two additions that apply only
+to the grade (``flow/eco.tcl`` and ``flow/load.tcl``), so the difference
+comes from the routed database or its extraction on this machine, and was
+not traced further.
+
+The top is placed on the partition's changed timing views and parts from
+run *Top Level: Fourth Layout* from the start:
+
+.. list-table:: The rebuilt top by stage (ps; setup at SS, hold at FF, the flow's own reports)
+   :header-rows: 1
+
+   * - stage
+     - rebuilt
+     - release 1.0
+   * - placement
+     - +7.0, +0.8, 32,594 cells
+     - +6.5, +0.4, 32,632 cells
+   * - clock tree
+     - -9.8, -25.4, 37,914 cells
+     - +7.5, +5.0, 37,531 cells
+   * - global route
+     - -71.9, -10.8, 38,919 cells
+     - +2.2, +9.5, 38,331 cells
+   * - routed and extracted
+     - -81.9, -18.4, 13 slew pins
+     - -10.7, -11.3
+
+The worst paths after global route run from ``desc_data`` into
+``u_expand.u_vector.point0`` and ``u_expand.unit_points12`` (3 levels, one
+buffer), then ``u_expand`` into ``small16_q`` and ``small4_q``. The first ECO
+round's setup repair stopped in its first iteration:
+
+.. code-block:: text
+
+   eco before   setup WNS  -81.9 ps  TNS   -701.4 ps  hold WNS  -18.4 ps  slew pins  13  cap pins   0  cells 45808
+   [INFO RSZ-0094] Found 26 endpoints with setup violations.
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+The stage lines of both levels are in
+``runs/excerpts/release_1_1_1_rebuild.txt``.
+
+The repair was run again outside the flow on a copy of the routed database.
+With pin swaps left out it stopped in the same place. With buffer removal
+left out it completed: 19 cells swapped to SLVT took setup from -81.9 ps to
++5.9 ps on the round's estimates, and hold came to +5.8 ps with 3 hold
+buffers and 143 delay cells at SI pins. The buffer-removal move takes a
+buffer out of a routed net and joins its two nets, and the incremental
+global route then found no segment at one of the joined pins. The top's two
+ECO rounds now pass ``ECO_KEEP_BUFFERS=1`` to ``flow/eco.tcl``, which then
+calls ``repair_timing -setup`` with ``-skip_buffer_removal``. The partition's
+ECO round and the grade's do not set it, so they repair as before.

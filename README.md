@@ -18,8 +18,9 @@ signed off, without a git tag. Release 1.1 stops dispatching after a
 power-on in which `rst_n` and `aresetn` are never low together, when
 `PART_EN` powers up at 0. Release 1.1.1 mends this in the partition-enable
 patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its benches
-pass on the sources; its ECO layout and sign-off have not run yet. The
-1100 MHz grade (release 1.2) is not
+pass on the sources; its ECO layout and sign-off have not run, because
+release 1.0's top, the ECO's start, did not rebuild on this machine (run
+*Release 1.1.1: PART_EN Power-On Mend*). The 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
 fails sign-off on setup and port-register skew.
@@ -76,9 +77,19 @@ Closed:
 
 Open:
 - Release 1.1.1 (the `PART_EN` mend): the ECO on the released top, its
-  sign-off with `--release`, the power-on runs on its netlists, flat timing
-  in all eight contexts, the own checks and the hand-off views have not run
-  yet. Release 1.1 as signed off is built by `make` at commit 132c260.
+  sign-off with `--release`, the power-on runs on its netlists (pending
+  row), flat timing in all eight contexts, the own checks and the hand-off
+  views have not run. Release 1.1 as signed off was built by `make` at
+  commit 132c260.
+- Release 1.0 does not rebuild byte for byte on the current machine. The
+  partition matches its record through global route and then differs a
+  little (sign-off with `--release` passes: setup +27.6 ps, hold +7.0 ps,
+  against +26.8 ps and +8.9 ps). The top, placed on the changed partition
+  views, reads -81.9 ps setup once routed, and its first ECO round stopped
+  on GRT-0703 when setup repair removed a buffer. The top's ECO rounds now
+  keep every buffer (`ECO_KEEP_BUFFERS`), and the rebuild goes on from the
+  routed database (run *Release 1.1.1: PART_EN Power-On Mend*). Why the
+  partition differs was not traced.
 - Release 1.1's thin margins: hold +4.8 ps at FF on the ECO's own `aresetn`
   sample register, 807 nets rerouted against the bound of 850, and clock-pin
   slew 59.7 ps at TT against 60 ps.
@@ -122,8 +133,10 @@ Open:
   `flow/cts.tcl`, `flow/eco.tcl`, `scripts/flat_timing.tcl`,
   `scripts/flat_port_table.tcl`),
   so a release build folder from before finds those steps stale. With the
-  release settings the scripts do what they did (checked by reading, not by
-  a rebuild).
+  release settings the scripts do what they did (checked by reading), except
+  that the top's ECO rounds now keep every buffer (above). The partition
+  rebuilt on the current machine follows its record through global route
+  and then differs (above).
 
 ## Building and testing
 
