@@ -147,3 +147,21 @@ global route then found no segment at one of the joined pins. The top's two
 ECO rounds now pass ``ECO_KEEP_BUFFERS=1`` to ``flow/eco.tcl``, which then
 calls ``repair_timing -setup`` with ``-skip_buffer_removal``. The partition's
 ECO round and the grade's do not set it, so they repair as before.
+
+With that setting the make went on from the routed database
+(``make -o build/evc_part/eco.odb ...``, which holds the partition's
+finished ECO round against the new content stamp of ``flow/eco.tcl``):
+
+.. code-block:: text
+
+   first round   eco after    setup WNS  -22.2 ps  TNS    -40.5 ps  hold WNS    6.2 ps  slew pins   0  cap pins   0  cells 45971
+   second round  eco before   setup WNS  -22.2 ps  ...
+                 eco repair   setup WNS    5.6 ps  TNS      0.0 ps  hold WNS    5.2 ps  slew pins   0  cap pins   0  cells 45983
+                 eco after    setup WNS  -10.7 ps  TNS    -10.7 ps  hold WNS    2.9 ps  slew pins   0  cap pins   0  cells 45983
+
+The second round's route stopped once on DRT-1231 at
+``u_axi.aw_address_q[6]/SE`` and passed on its second try. The one failing
+endpoint of the rebuilt top is ``u_expand.small16_q`` (28 levels from
+``u_expand.state_q[0]``), the cone that release 1.0 closed at +13.6 ps.
+Release 1.0's top ended at +7.6 ps and +8.0 ps, so the rebuilt top misses
+setup by 10.7 ps before the ECO of release 1.1.1 starts on it.

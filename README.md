@@ -87,9 +87,11 @@ Open:
   against +26.8 ps and +8.9 ps). The top, placed on the changed partition
   views, reads -81.9 ps setup once routed, and its first ECO round stopped
   on GRT-0703 when setup repair removed a buffer. The top's ECO rounds now
-  keep every buffer (`ECO_KEEP_BUFFERS`), and the rebuild goes on from the
-  routed database (run *Release 1.1.1: PART_EN Power-On Mend*). Why the
-  partition differs was not traced.
+  keep every buffer (`ECO_KEEP_BUFFERS`). After both rounds the rebuilt
+  top misses setup by 10.7 ps at one endpoint (`u_expand.small16_q`, flow
+  report; release 1.0 ended at +7.6 ps), with hold at +2.9 ps (run
+  *Release 1.1.1: PART_EN Power-On Mend*). Why the partition differs was
+  not traced.
 - Release 1.1's thin margins: hold +4.8 ps at FF on the ECO's own `aresetn`
   sample register, 807 nets rerouted against the bound of 850, and clock-pin
   slew 59.7 ps at TT against 60 ps.
