@@ -165,3 +165,29 @@ endpoint of the rebuilt top is ``u_expand.small16_q`` (28 levels from
 ``u_expand.state_q[0]``), the cone that release 1.0 closed at +13.6 ps.
 Release 1.0's top ended at +7.6 ps and +8.0 ps, so the rebuilt top misses
 setup by 10.7 ps before the ECO of release 1.1.1 starts on it.
+
+The ECO of release 1.1.1
+------------------------
+
+The edit ran on that top's final database (``make -o build/evc_part/eco.odb
+build/evc_inter_part_enable/final.gds``, at 12 threads). It added 324 cells
+(release 1.1: 327) and took the wires off 125 nets, with 449 nets touched.
+Its local repair reads the whole block, so it also repaired the rebuilt
+top's one failing endpoint:
+
+.. code-block:: text
+
+   edit start    setup WNS  -10.7 ps  TNS    -10.7 ps  hold WNS    2.9 ps
+   edit edit     setup WNS  -10.7 ps  TNS    -10.7 ps  hold WNS  -48.4 ps  cells 46190
+   edit repair   setup WNS   22.2 ps  TNS      0.0 ps  hold WNS    6.0 ps  cells 46307
+   eco after     setup WNS    2.9 ps  TNS      0.0 ps  hold WNS    4.8 ps  cells 46307
+
+The last line is the routed and extracted database. Every later step was
+run with ``make -o build/evc_part/eco.odb``, since the new content stamp of
+``flow/eco.tcl`` makes the partition's finished ECO round look stale. A
+first start of the sign-off, the power-on runs and the hand-off without
+that flag, three makes side by side, each began the partition's ECO round
+again. They were stopped in its repair step after overwriting its
+intermediate ``eco_before.spef``. The partition's ``eco.odb``, final
+database, views and GDS were not rewritten (their dates stay at 01:41 to
+01:45).
