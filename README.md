@@ -17,10 +17,12 @@ The top's final layout (run *Top Level: Fourth Layout*) with its eight partition
 signed off, without a git tag. Release 1.1 stops dispatching after a
 power-on in which `rst_n` and `aresetn` are never low together, when
 `PART_EN` powers up at 0. Release 1.1.1 mends this in the partition-enable
-patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its benches
-pass on the sources; its ECO layout and sign-off have not run, because
-release 1.0's top, the ECO's start, did not rebuild on this machine (run
-*Release 1.1.1: PART_EN Power-On Mend*). The 1100 MHz grade (release 1.2) is not
+patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its ECO is
+laid out on release 1.0 as rebuilt on the current machine, which differs
+from the released databases (run *Release 1.1.1: PART_EN Power-On Mend*,
+built at c05c8d6); its power-on runs pass on its netlists, its own checks
+and hand-off read-backs pass, and its sign-off is recorded below. The
+1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
 fails sign-off on setup and port-register skew.
@@ -76,11 +78,11 @@ Closed:
   release stage stale (run *Release 1.1: Clean Build*).
 
 Open:
-- Release 1.1.1 (the `PART_EN` mend): the ECO on the released top, its
-  sign-off with `--release`, the power-on runs on its netlists (pending
-  row), flat timing in all eight contexts, the own checks and the hand-off
-  views have not run. Release 1.1 as signed off was built by `make` at
-  commit 132c260.
+- Release 1.1.1 (the `PART_EN` mend) is not released. Its ECO top was
+  built on the rebuilt release 1.0 top (below), not on the released
+  database. Its sign-off ran with `--record`, not `--release`, and the
+  clean-clone build of the release has not run. Release 1.1 as signed off
+  was built by `make` at commit 132c260.
 - Release 1.0 does not rebuild byte for byte on the current machine. The
   partition matches its record through global route and then differs a
   little (sign-off with `--release` passes: setup +27.6 ps, hold +7.0 ps,
