@@ -21,7 +21,8 @@ patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its ECO is
 laid out on release 1.0 as rebuilt on the current machine, which differs
 from the released databases (run *Release 1.1.1: PART_EN Power-On Mend*,
 built at c05c8d6); its power-on runs pass on its netlists, its own checks
-and hand-off read-backs pass, and its sign-off is recorded below. The
+and hand-off read-backs pass. Its sign-off and flat timing had not
+finished at this commit. The
 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
