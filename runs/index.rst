@@ -519,6 +519,16 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - not run
      - 5,595.5 (global route)
      - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO on the rebuilt top (final database)
+     - ``evc_inter_part_enable``
+     - GDS, hand-off
+     - +2.9 (extracted)
+     - 0
+     - +4.8
+     - not read
+     - not read
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -191,3 +191,41 @@ again. They were stopped in its repair step after overwriting its
 intermediate ``eco_before.spef``. The partition's ``eco.odb``, final
 database, views and GDS were not rewritten (their dates stay at 01:41 to
 01:45).
+
+.. image:: img/evc_inter_part_enable_1_1_1_spine.png
+   :width: 500
+
+The spine of the release 1.1.1 top, drawn from its GDS by ``make
+build/evc_inter_part_enable/final.png``, with every added cell marked in red.
+
+Checks on the ECO top
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - power-on runs on the synthesis and the final netlist (``make
+       pe-power-on``)
+     - ``gatesim`` 6 of 6 items pass (the three runs on both netlists); the
+       pending row removed before this run
+   * - Vt mix
+     - SLVT 2,406 of 39,418 standard cells (6.1%), limit 25%
+   * - scan shift
+     - 36 chains shift through their described stages (2,395 cycles)
+   * - four-state reset
+     - no control output unknown after its reset in 3 runs
+   * - fill latency
+     - worst 5 cycles over 544 row-4 beats, limit 5
+   * - left-out partitions (``scripts/check_part_quiet.sh``)
+     - 8 runs pass
+   * - floorplan and scan targets, final database
+     - pass
+   * - hand-off views (``make handoff-part-enable``)
+     - 10 read-backs pass; manifest in
+       ``runs/excerpts/release_1_1_1_handoff_manifest.txt``
+
+The manifest says "with local changes": the hand-off ran at commit 7ed06fd
+while this record and a comment of the sign-off configuration were being
+edited, and neither is read by the hand-off steps.
