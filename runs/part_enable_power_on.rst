@@ -229,3 +229,37 @@ Checks on the ECO top
 The manifest says "with local changes": the hand-off ran at commit 7ed06fd
 while this record and a comment of the sign-off configuration were being
 edited, and neither is read by the hand-off steps.
+
+Flat timing
+-----------
+
+Flat timing of the ECO top with the rebuilt partition in all eight
+contexts (``scripts/flat_timing.tcl``, the four runs of ``make
+flat-part-enable`` started by hand, two of them side by side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - ``func`` SS
+     - PASS
+   * - ``shift`` SS
+     - PASS
+   * - ``func`` FF
+     - FAIL: setup +202.4 ps, hold -1.7 ps at one top endpoint
+   * - ``shift`` FF
+     - see below
+
+.. code-block:: text
+
+   Startpoint: u_part_4/buf_free$_SDFF_PN0_
+   Endpoint: u_dispatch.buf_free_q[4]$_SDFF_PN0_
+   ...
+          -1.72   slack (VIOLATED)
+
+The failing path runs from ``u_part_4``'s ``buf_free`` register into the
+top's sample register, a path between the levels that flat timing sees with
+the partition's own clock tree and parasitics and the top's sign-off sees
+through the partition's FF view. Release 1.1's flat timing passed on this
+path. It has no fix yet.
