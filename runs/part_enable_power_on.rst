@@ -249,7 +249,7 @@ flat-part-enable`` started by hand, two of them side by side):
    * - ``func`` FF
      - FAIL: setup +202.4 ps, hold -1.7 ps at one top endpoint
    * - ``shift`` FF
-     - see below
+     - FAIL: hold -1.7 ps on the same path
 
 .. code-block:: text
 
@@ -262,4 +262,6 @@ The failing path runs from ``u_part_4``'s ``buf_free`` register into the
 top's sample register, a path between the levels that flat timing sees with
 the partition's own clock tree and parasitics and the top's sign-off sees
 through the partition's FF view. Release 1.1's flat timing passed on this
-path. It has no fix yet.
+path. It has no fix yet. The per-bit table of budgets and worst slacks in
+every context is ``runs/flat_port_budget_part_enable_1_1_1.csv``
+(``make flat-port-table``, 8 contexts of 1,001 port bits).

@@ -21,8 +21,8 @@ patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its ECO is
 laid out on release 1.0 as rebuilt on the current machine, which differs
 from the released databases (run *Release 1.1.1: PART_EN Power-On Mend*,
 built at c05c8d6); its power-on runs pass on its netlists, its own checks
-and hand-off read-backs pass. Its flat timing fails `func` at FF by 1.7 ps
-of hold on one path from `u_part_4/buf_free` into the top; its sign-off
+and hand-off read-backs pass. Its flat timing fails both modes at FF by
+1.7 ps of hold on one path from `u_part_4/buf_free` into the top; its sign-off
 had not finished at this commit. The
 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
@@ -81,8 +81,8 @@ Closed:
 
 Open:
 - Release 1.1.1 (the `PART_EN` mend) is not released. Flat timing at FF in
-  `func` misses hold by 1.7 ps on `u_part_4/buf_free` into
-  `u_dispatch.buf_free_q[4]`; `func` and `shift` at SS pass. Its ECO top was
+  `func` and `shift` misses hold by 1.7 ps on `u_part_4/buf_free` into
+  `u_dispatch.buf_free_q[4]`; both modes at SS pass. Its ECO top was
   built on the rebuilt release 1.0 top (below), not on the released
   database. Its sign-off ran with `--record`, not `--release`, and the
   clean-clone build of the release has not run. Release 1.1 as signed off
