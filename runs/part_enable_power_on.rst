@@ -265,3 +265,15 @@ through the partition's FF view. Release 1.1's flat timing passed on this
 path. It has no fix yet. The per-bit table of budgets and worst slacks in
 every context is ``runs/flat_port_budget_part_enable_1_1_1.csv``
 (``make flat-port-table``, 8 contexts of 1,001 port bits).
+
+Sign-off
+--------
+
+The ECO top's sign-off ran with ``--record`` (``make -o build/evc_part/eco.odb
+pe-signoff SIGNOFF_ARGS=--record``), since a release run compares its figures
+with rows that release 1.1's layout wrote. By 06:40 UTC 26 checks had
+passed and none had failed (``runs/excerpts/release_1_1_1_pe_signoff.txt``),
+among them ``slack`` (30 of 30), ``clocks``, ``electrical``, ``frozen``,
+``equiv``, ``gatesim``, ``bench``, ``mutants``, ``ir`` and ``lvs``; DRC,
+routing, goals and record were still running. Its verdict is not in this
+record.
