@@ -271,9 +271,9 @@ Sign-off
 
 The ECO top's sign-off ran with ``--record`` (``make -o build/evc_part/eco.odb
 pe-signoff SIGNOFF_ARGS=--record``), since a release run compares its figures
-with rows that release 1.1's layout wrote. By 06:40 UTC 26 checks had
+with rows that release 1.1's layout wrote. By 06:49 UTC 27 checks had
 passed and none had failed (``runs/excerpts/release_1_1_1_pe_signoff.txt``),
 among them ``slack`` (30 of 30), ``clocks``, ``electrical``, ``frozen``,
-``equiv``, ``gatesim``, ``bench``, ``mutants``, ``ir`` and ``lvs``; DRC,
-routing, goals and record were still running. Its verdict is not in this
+``equiv``, ``gatesim``, ``bench``, ``mutants``, ``ir``, ``routing`` and
+``lvs``; DRC, goals and record were still running. Its verdict is not in this
 record.

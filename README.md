@@ -23,8 +23,8 @@ from the released databases (run *Release 1.1.1: PART_EN Power-On Mend*,
 built at c05c8d6); its power-on runs pass on its netlists, its own checks
 and hand-off read-backs pass. Its flat timing fails both modes at FF by
 1.7 ps of hold on one path from `u_part_4/buf_free` into the top. Its
-sign-off (`--record`) had passed 26 checks and failed none when this commit
-was made, with DRC, routing, goals and record still running. The
+sign-off (`--record`) had passed 27 checks and failed none when this commit
+was made, with DRC, goals and record still running. The
 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
