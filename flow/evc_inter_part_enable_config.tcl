@@ -12,3 +12,8 @@ set finish_stage edit
 # read up to 30 ps worse once routed and extracted (setup +6.2 ps estimated,
 # -8.1 ps routed at the same place in the first trial)
 set pe_setup_margin 25
+
+# Hold margin at FF of the top's endpoints launched by a partition output
+# (flow/eco_part_output_hold.tcl): the 8.0 ps by which the partition's view
+# read later than flat timing, and the edit's 5 ps hold margin, rounded up
+set pe_part_output_hold_margin 15

@@ -551,6 +551,8 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $pe_setup_margin
   -skip_buffer_removal -match_cell_footprint
 source flow/eco_scan_hold.tcl
 repair_scan_hold $eco_scan_hold_margin $eco_scan_hold_cell 4
+source flow/eco_part_output_hold.tcl
+repair_part_output_hold $pe_part_output_hold_margin $eco_scan_hold_cell 3
 set_dont_use $hold_cells
 report_edit repair
 

@@ -41,7 +41,7 @@ pe-final: $(PE)/final.odb
 pe-gds: $(PE)/final.gds
 
 $(PE)/edit_repair.odb: $(TOP)/final.odb \
-    $(call src,flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl flow/eco_scan_hold.tcl) $(PE_DEPS)
+    $(call src,flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl flow/eco_scan_hold.tcl flow/eco_part_output_hold.tcl) $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,edit,flow/evc_inter_part_enable_edit.tcl)
 
 $(PE)/edit.odb: $(PE)/edit_repair.odb $(call src,flow/eco.tcl) $(PE_DEPS)
