@@ -16,18 +16,18 @@ evc_inter,wire_length_um,948516
 evc_inter_part_enable,bench_block_cycles,50.5
 evc_inter_part_enable,bench_part7_cycles,58.1
 evc_inter_part_enable,bench_units8_cycles,17
-evc_inter_part_enable,cell_area_um2,5387.86
+evc_inter_part_enable,cell_area_um2,5445
 evc_inter_part_enable,core_area_um2,233196
 evc_inter_part_enable,die_area_um2,235304
 evc_inter_part_enable,excepted_endpoints,32
 evc_inter_part_enable,exceptions,6
-evc_inter_part_enable,hold_slack_ns,0.004573
+evc_inter_part_enable,hold_slack_ns,0.004837
 evc_inter_part_enable,period_ns,1
-evc_inter_part_enable,power_mw,634.65
-evc_inter_part_enable,setup_slack_ns,0.01205
-evc_inter_part_enable,synth_cells,18890
+evc_inter_part_enable,power_mw,635.083
+evc_inter_part_enable,setup_slack_ns,0.00128
+evc_inter_part_enable,synth_cells,18866
 evc_inter_part_enable,timed_endpoints,34328
-evc_inter_part_enable,wire_length_um,956199
+evc_inter_part_enable,wire_length_um,971205
 evc_part,bench_block_cycles,399.6
 evc_part,cell_area_um2,8184.83
 evc_part,core_area_um2,22999.5
