@@ -519,15 +519,25 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - not run
      - 5,595.5 (global route)
      - *Release 1.1.1: PART_EN Power-On Mend*
-   * - release 1.1.1 ECO on the rebuilt top (final database)
+   * - release 1.1.1 ECO on the rebuilt top, first layout (final database)
      - ``evc_inter_part_enable``
-     - GDS, hand-off
+     - GDS, hand-off; flat timing fails hold at FF (-1.7)
      - +2.9 (extracted)
      - 0
      - +4.8
      - not read
      - not read
      - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO on the rebuilt top, second layout (final database)
+     - ``evc_inter_part_enable``
+     - GDS, hand-off, flat timing passes; sign-off FAIL on ``goals`` (1,110 nets rerouted, at most 850)
+     - +1.3 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - not read
+     - pass
+     - 5,445 (sign-off)
      - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:

@@ -166,8 +166,8 @@ endpoint of the rebuilt top is ``u_expand.small16_q`` (28 levels from
 Release 1.0's top ended at +7.6 ps and +8.0 ps, so the rebuilt top misses
 setup by 10.7 ps before the ECO of release 1.1.1 starts on it.
 
-The ECO of release 1.1.1
-------------------------
+First layout of the ECO
+-----------------------
 
 The edit ran on that top's final database (``make -o build/evc_part/eco.odb
 build/evc_inter_part_enable/final.gds``, at 12 threads). It added 324 cells
@@ -192,26 +192,153 @@ intermediate ``eco_before.spef``. The partition's ``eco.odb``, final
 database, views and GDS were not rewritten (their dates stay at 01:41 to
 01:45).
 
+Flat timing of the first layout (``scripts/flat_timing.tcl``, the four runs
+of ``make flat-part-enable`` started by hand, two side by side) passed both
+modes at SS and failed both at FF on one path:
+
+.. code-block:: text
+
+   Startpoint: u_part_4/buf_free$_SDFF_PN0_
+   Endpoint: u_dispatch.buf_free_q[4]$_SDFF_PN0_
+    390.98 ^ u_part_4/buf_free$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+    465.63 v u_part_4/output5641/Y (BUFx2_ASAP7_75t_L)
+    500.08 v u_dispatch.buf_free_q[4]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+          -1.72   slack (VIOLATED)
+
+Its sign-off with ``--record`` had passed 27 checks when the session ended,
+and DRC, goals and record had not finished.
+
+Hold at a partition output
+--------------------------
+
+The top's flow times a path out of a partition through the partition's FF
+view. On the same path that view gives the ``buf_free`` output at 474.2 ps,
+from a clock pin at 224.6 ps (OpenSTA on the first layout's final database
+and SPEF, FF corner). Flat timing reaches the port at 465.6 ps, so the view
+read the output 8.0 ps late and the top's flow saw +6.3 ps where flat timing
+saw -1.7 ps. The view is written in a session of its own for each corner and
+from constraints without port drivers, so neither known cause of a late
+fast view applies. The difference was not traced further. The top's
+capture register for this bit sits on a late leaf (clock at 502.0 ps), so
+this is the one path out of a partition whose hold at the view was under
+14.6 ps.
+
+The edit now mends hold at every top endpoint that a partition output
+launches (``flow/eco_part_output_hold.tcl``). A delay cell goes in front of
+the endpoint pin while its hold on the view is under 15 ps, which is the
+8.0 ps difference and the edit's own 5 ps margin, rounded up. SI pins and
+endpoints inside a partition are left out. In the second layout it placed
+two HB1xp67 cells at ``u_dispatch.buf_free_q[4]/D``:
+
+.. code-block:: text
+
+   eco partition output hold: u_part_4/buf_free -> u_dispatch.buf_free_q[4]$_SDFF_PN0_/D 7.3 ps
+   eco partition output hold: u_part_4/buf_free -> u_dispatch.buf_free_q[4]$_SDFF_PN0_/D 14.2 ps
+   eco partition output hold round 3: 0 endpoints under 15.0 ps
+   edit repair   setup WNS   22.2 ps  TNS      0.0 ps  hold WNS    6.0 ps  cells 46309
+   eco after     setup WNS    1.3 ps  TNS      0.0 ps  hold WNS    4.8 ps  cells 46309
+
+Second layout
+-------------
+
+The second layout was built at 413f172 (``make -o build/evc_part/eco.odb
+pe-gds``, 07:41 to 08:46 UTC, 12 threads). The edit added 326 cells and took
+the wires off 126 nets, with 452 nets touched. The routed setup slack fell
+from +2.9 ps to +1.3 ps at the same endpoint (``u_expand.small16_q``, a
+released path of the rebuilt top). The ``aclk`` group's worst path, from
+``rst_n`` into ``request_address[9]``, went from +2.9 ps to +5.0 ps.
+
 .. image:: img/evc_inter_part_enable_1_1_1_spine.png
    :width: 500
 
-The spine of the release 1.1.1 top, drawn from its GDS by ``make
+The spine of the second layout, drawn from its GDS by ``make
 build/evc_inter_part_enable/final.png``, with every added cell marked in red.
 
-Checks on the ECO top
----------------------
+.. list-table:: Flat timing of the second layout (ps)
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup
+     - hold
+   * - ``func`` SS
+     - PASS
+     - +1.3
+     - +20.7
+   * - ``func`` FF
+     - PASS
+     - +201.4
+     - +3.4
+   * - ``shift`` SS
+     - PASS
+     - +6,198.3
+     - +20.7
+   * - ``shift`` FF
+     - PASS
+     - +6,472.6
+     - +3.4
+
+In ``func`` at FF, ``buf_free`` of ``u_part_4`` now holds by 18.7 ps
+(previously -1.7 ps). The worst hold at FF, +3.4 ps, lies inside the
+partitions (``u_part_3``). The per-bit table of budgets and worst slacks in
+every context is ``runs/flat_port_budget_part_enable_1_1_1.csv`` (``make
+flat-port-table``, 8 contexts of 1,001 port bits). The gate-level power-on
+runs (``make pe-power-on``) pass 6 of 6 ``gatesim`` items on this layout's
+netlists, and ``make handoff-part-enable`` wrote its views with 10 read-backs
+passing (manifest in ``runs/excerpts/release_1_1_1_handoff_manifest.txt``).
+
+Sign-off
+--------
+
+The second layout was signed off with ``--record`` (``make -o
+build/evc_part/eco.odb pe-signoff SIGNOFF_ARGS=--record TOP_THREADS=10``,
+08:47 to 09:54 UTC, ``runs/excerpts/release_1_1_1_pe_signoff.txt``). 29
+checks pass and one fails:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1106 s
+   PASS  drc          3 of 3 items passed, 3958 s
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 1110 (at most 850)
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL evc_inter_part_enable (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, faults, record
+
+Its figures are the ECO configuration's rows in ``runs/signoff.csv``: setup
++1.3 ps at SS, hold +4.8 ps at FF, 635.1 mW, cell area 5,445 um2. The
+``--release`` run was not started, because the ``goals`` check fails.
+
+``scripts/def_net_changes.py`` on that run's ``frozen/start.def`` and
+``frozen/final.def`` counts 326 new nets, 126 start nets whose connections
+the edit changed, and 667 start nets with the same connections whose wires
+the detailed router moved. Release 1.1 had 356 such nets on the released
+top. The moved segments of 605 of the 667 lie within 10 um of an added
+cell, and the farthest is 24.8 um away, so the router made room beside the
+new cells as before, but disturbed almost twice as many neighbours on the
+rebuilt top. The detailed route started from 3,322 violations in its first
+iteration (the first layout: 3,279) and reached 0 in its sixth. The goal
+allows 368 such moves. The first layout's count is not known, because its
+sign-off stopped before ``goals``.
+
+The next fix is a route that keeps every other wire in place: in a session
+of its own, each unchanged net is read as a special net with its shapes as
+special wires, only the edit's nets are routed, and their wires are spliced
+into the edited database. This was not tried.
+
+Own checks on the second layout
+-------------------------------
+
+``make -o build/evc_part/eco.odb -o own-checks own-checks-pe`` (the second
+``-o`` holds release 1.0's own checks, whose IR sum needs the rebuilt
+release 1.0 top's sign-off report, which was not run on this machine):
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - power-on runs on the synthesis and the final netlist (``make
-       pe-power-on``)
-     - ``gatesim`` 6 of 6 items pass (the three runs on both netlists); the
-       pending row removed before this run
    * - Vt mix
-     - SLVT 2,406 of 39,418 standard cells (6.1%), limit 25%
+     - SLVT 2,406 of 39,420 standard cells (6.1%), limit 25%
    * - scan shift
      - 36 chains shift through their described stages (2,395 cycles)
    * - four-state reset
@@ -220,60 +347,19 @@ Checks on the ECO top
      - worst 5 cycles over 544 row-4 beats, limit 5
    * - left-out partitions (``scripts/check_part_quiet.sh``)
      - 8 runs pass
+   * - IR sum with the rebuilt partition
+     - VDD 2.567%, VSS 1.963%, limit 3%
    * - floorplan and scan targets, final database
      - pass
-   * - hand-off views (``make handoff-part-enable``)
-     - 10 read-backs pass; manifest in
-       ``runs/excerpts/release_1_1_1_handoff_manifest.txt``
 
-The manifest says "with local changes": the hand-off ran at commit 7ed06fd
-while this record and a comment of the sign-off configuration were being
-edited, and neither is read by the hand-off steps.
+What is open
+------------
 
-Flat timing
------------
-
-Flat timing of the ECO top with the rebuilt partition in all eight
-contexts (``scripts/flat_timing.tcl``, the four runs of ``make
-flat-part-enable`` started by hand, two of them side by side):
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - verdict
-   * - ``func`` SS
-     - PASS
-   * - ``shift`` SS
-     - PASS
-   * - ``func`` FF
-     - FAIL: setup +202.4 ps, hold -1.7 ps at one top endpoint
-   * - ``shift`` FF
-     - FAIL: hold -1.7 ps on the same path
-
-.. code-block:: text
-
-   Startpoint: u_part_4/buf_free$_SDFF_PN0_
-   Endpoint: u_dispatch.buf_free_q[4]$_SDFF_PN0_
-   ...
-          -1.72   slack (VIOLATED)
-
-The failing path runs from ``u_part_4``'s ``buf_free`` register into the
-top's sample register, a path between the levels that flat timing sees with
-the partition's own clock tree and parasitics and the top's sign-off sees
-through the partition's FF view. Release 1.1's flat timing passed on this
-path. It has no fix yet. The per-bit table of budgets and worst slacks in
-every context is ``runs/flat_port_budget_part_enable_1_1_1.csv``
-(``make flat-port-table``, 8 contexts of 1,001 port bits).
-
-Sign-off
---------
-
-The ECO top's sign-off ran with ``--record`` (``make -o build/evc_part/eco.odb
-pe-signoff SIGNOFF_ARGS=--record``), since a release run compares its figures
-with rows that release 1.1's layout wrote. By 06:49 UTC 27 checks had
-passed and none had failed (``runs/excerpts/release_1_1_1_pe_signoff.txt``),
-among them ``slack`` (30 of 30), ``clocks``, ``electrical``, ``frozen``,
-``equiv``, ``gatesim``, ``bench``, ``mutants``, ``ir``, ``routing`` and
-``lvs``; DRC, goals and record were still running. Its verdict is not in this
-record.
+- ``goals`` fails on ``nets_rerouted`` (1,110, at most 850), so release
+  1.1.1 has no SIGNOFF PASS and its ``--release`` run did not take place.
+- The ECO sits on release 1.0 as rebuilt on this machine, whose top misses
+  setup by 10.7 ps before the edit (the edit's repair closes it at +1.3 ps).
+  Why the partition's rebuild parts from its record after global route was
+  not traced, nor why the partition's FF view reads ``buf_free`` 8.0 ps
+  later than flat timing.
+- No clean-clone build of release 1.1.1 has run.

@@ -20,11 +20,11 @@ power-on in which `rst_n` and `aresetn` are never low together, when
 patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its ECO is
 laid out on release 1.0 as rebuilt on the current machine, which differs
 from the released databases (run *Release 1.1.1: PART_EN Power-On Mend*,
-built at c05c8d6); its power-on runs pass on its netlists, its own checks
-and hand-off read-backs pass. Its flat timing fails both modes at FF by
-1.7 ps of hold on one path from `u_part_4/buf_free` into the top. Its
-sign-off (`--record`) had passed 27 checks and failed none when this commit
-was made, with DRC, goals and record still running. The
+second layout built at 413f172). Flat timing passes in all eight contexts,
+its power-on runs pass on its netlists, and its own checks and hand-off
+read-backs pass. Its sign-off with `--record` passes 29 checks and fails
+`goals`: the detailed route rerouted 1,110 nets against the ECO's bound of
+850, so release 1.1.1 is not signed off. The
 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
@@ -81,13 +81,17 @@ Closed:
   release stage stale (run *Release 1.1: Clean Build*).
 
 Open:
-- Release 1.1.1 (the `PART_EN` mend) is not released. Flat timing at FF in
-  `func` and `shift` misses hold by 1.7 ps on `u_part_4/buf_free` into
-  `u_dispatch.buf_free_q[4]`; both modes at SS pass. Its ECO top was
-  built on the rebuilt release 1.0 top (below), not on the released
-  database. Its sign-off ran with `--record`, not `--release`, and the
-  clean-clone build of the release has not run. Release 1.1 as signed off
-  was built by `make` at commit 132c260.
+- Release 1.1.1 (the `PART_EN` mend) is not released. Its sign-off fails
+  `goals` on `nets_rerouted` (1,110, at most 850): the detailed router
+  moved 667 untouched start nets beside the new cells, where release 1.1
+  moved 356 on the released top. A route that holds every other wire has
+  not been tried. Its ECO top was built on the rebuilt release 1.0 top
+  (below), not on the released database, and no clean-clone build of it has
+  run. The edit now adds delay cells where a partition output launches a
+  top hold path with less than 15 ps on the partition's FF view, because
+  that view read `buf_free` of `u_part_4` 8.0 ps later than flat timing,
+  which failed by 1.7 ps in the first layout. Why the view differs was not
+  traced. Release 1.1 as signed off was built by `make` at commit 132c260.
 - Release 1.0 does not rebuild byte for byte on the current machine. The
   partition matches its record through global route and then differs a
   little (sign-off with `--release` passes: setup +27.6 ps, hold +7.0 ps,
