@@ -299,8 +299,8 @@ unit's credit pool is sized.
        free
      - its first job sent, the edge at which it leaves J0
      - 22 ``clk`` cycles for a translational bi-predicted 16x16 unit and 20
-       for a uni-predicted unit, 35 from the first beat for an affine
-       bi-predicted 16x16 unit with S = 8
+       for a translational uni-predicted unit, 35 from the first beat for an
+       affine bi-predicted 16x16 unit with S = 8
    * - a job sent
      - the job taken by its partition
      - 0 ``clk`` cycles in row 1, 1 in rows 2 and 3, 2 in row 4
