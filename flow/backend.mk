@@ -17,19 +17,34 @@ $(call openroad,$(1),$(or $(3),eco)_repair,flow/eco.tcl,$(4) ECO_STEP=repair ECO
 $(call eco_route,$(1),$(or $(3),eco),$(4))
 endef
 
-# $(call eco_route,LEVEL,NAME[,ENVIRONMENT]): detailed route of NAME_repair.odb into NAME.odb
+# $(call eco_route,LEVEL,NAME[,ENVIRONMENT]): detailed route of NAME_repair.odb
+# (or of ECO_ROUTE_DB, given in ENVIRONMENT) into NAME.odb. A try that stops
+# on pins without access (DRT-1231) is followed by one with those instances'
+# nets' wires removed. A try that ends with violations leaves its route, and
+# where wires were held (flow/eco_hold_wires.py) the held nets in and within
+# ECO_FREE_HALO um (1 by default) of the violations are freed for the next.
 define eco_route
 @for try in 1 2 3 4 5 6; do \
   echo "openroad $(1) $(2)_route, try $$try"; \
+  rm -f build/$(1)/reports/$(2)_free_nets.txt build/$(1)/reports/$(2)_violation_boxes.txt; \
   $(3) ECO_STEP=route ECO_NAME=$(2) FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
     -log build/$(1)/logs/$(2)_route_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_route_$$try.out 2>&1 && exit 0; \
   pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$(1)/logs/$(2)_route_$$try.out | awk '{print $$3}' | sort -u); \
-  [ -n "$$pins" ] || { tail -20 build/$(1)/logs/$(2)_route_$$try.out; exit 1; }; \
-  echo "  no pin access at" $$pins; \
-  $(3) ECO_STEP=unblock ECO_NAME=$(2) ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
-    -log build/$(1)/logs/$(2)_unblock_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_unblock_$$try.out 2>&1 || \
-    { tail -20 build/$(1)/logs/$(2)_unblock_$$try.out; exit 1; }; \
-done; echo "eco route: pins still without access after six tries"; exit 1
+  if [ -n "$$pins" ]; then \
+    echo "  no pin access at" $$pins; \
+    $(3) ECO_STEP=unblock ECO_NAME=$(2) ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
+      -log build/$(1)/logs/$(2)_unblock_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_unblock_$$try.out 2>&1 || \
+      { tail -20 build/$(1)/logs/$(2)_unblock_$$try.out; exit 1; }; \
+  elif [ -f build/$(1)/reports/$(2)_violation_boxes.txt ]; then \
+    db=build/$(1)/$$(env $(3) sh -c 'echo $${ECO_ROUTE_DB:-$(2)_repair}').odb; \
+    echo "  $$(wc -l < build/$(1)/reports/$(2)_violation_boxes.txt) violations left"; \
+    openroad -python -exit flow/eco_hold_wires.py free $$db $$db build/$(1)/reports/$(2)_free_nets.txt \
+      build/$(1)/reports/$(2)_violation_boxes.txt $$(env $(3) sh -c 'echo $${ECO_FREE_HALO:-1}') \
+      > build/$(1)/logs/$(2)_free_$$try.log 2>&1 || { tail -20 build/$(1)/logs/$(2)_free_$$try.log; exit 1; }; \
+    grep '^free:' build/$(1)/logs/$(2)_free_$$try.log; \
+    grep -q '^free: 0 ' build/$(1)/logs/$(2)_free_$$try.log && { echo "  no held net to free"; exit 1; }; \
+  else tail -20 build/$(1)/logs/$(2)_route_$$try.out; exit 1; fi; \
+done; echo "eco route: pins without access or violations still after six tries"; exit 1
 endef
 
 .PHONY: part-cts part-grt part-route part-eco part-final part-gds part-picture part-views part-signoff

@@ -9,6 +9,9 @@ if {![info exists eco_shift_hold]} { set eco_shift_hold 1 }
 # round's route left
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "route"}]
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
+# The route and unblock steps work on ECO_ROUTE_DB (NAME_repair by default),
+# which a level may have given held wires (flow/eco_hold_wires.py)
+set route_db [expr {[info exists ::env(ECO_ROUTE_DB)] ? $::env(ECO_ROUTE_DB) : "${eco_name}_repair"}]
 
 proc report_eco {label} {
   set slew [sta::max_slew_violation_count]
@@ -186,7 +189,7 @@ if {$step eq "extract"} {
 
 } elseif {$step eq "unblock"} {
   # Pins that the router found without access, as INSTANCE/PIN
-  read_db $out_dir/${eco_name}_repair.odb
+  read_db $out_dir/${route_db}.odb
   set block [ord::get_db_block]
   set freed 0
   foreach pin [split $::env(ECO_BLOCKED_PINS) "\n "] {
@@ -201,14 +204,52 @@ if {$step eq "extract"} {
     }
   }
   puts "eco: wires of $freed nets at blocked pins removed"
-  write_db $out_dir/${eco_name}_repair.odb
+  write_db $out_dir/${route_db}.odb
 
 } elseif {$step eq "route"} {
   # Detailed route
-  read_db $out_dir/${eco_name}_repair.odb
-  detailed_route -output_drc $out_dir/reports/${eco_name}_drc.rpt -droute_end_iter $drt_end_iteration \
+  read_db $out_dir/${route_db}.odb
+  set drc_report $out_dir/reports/${eco_name}_drc.rpt
+  file delete -force $drc_report
+  # A level may end the router earlier (ECO_DRT_END_ITER): with held wires,
+  # a violation against a held wire is mended only by freeing that net
+  if {[info exists ::env(ECO_DRT_END_ITER)]} { set drt_end_iteration $::env(ECO_DRT_END_ITER) }
+  detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration \
     -drc_report_iter_step 5 -verbose 1
   if {![design_is_routed]} { error "unrouted nets remain" }
+  # The router ends with the violations that it could not mend in the
+  # report. The route is kept, with the violations' nets and boxes listed:
+  # with held wires the next try frees the held nets around them.
+  set violations 0
+  set in_violation {}
+  set boxes {}
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    while {[gets $file line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} { incr violations }
+      # Names stay as the report writes them, escaped brackets included,
+      # which is how the database names those nets
+      if {[string match "srcs:*" [string trim $line]]} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] { dict set in_violation $name 1 }
+      }
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend boxes "$x0 $y0 $x1 $y1"
+      }
+    }
+    close $file
+  }
+  puts "eco: $violations violations left by the router"
+  if {$violations > 0} {
+    # The next try starts from this route, with those nets freed
+    write_db $out_dir/${route_db}.odb
+    set file [open $out_dir/reports/${eco_name}_free_nets.txt w]
+    foreach name [lsort [dict keys $in_violation]] { puts $file $name }
+    close $file
+    set file [open $out_dir/reports/${eco_name}_violation_boxes.txt w]
+    foreach box $boxes { puts $file $box }
+    close $file
+    error "eco: $violations violations left, [dict size $in_violation] nets in them"
+  }
   write_db $out_dir/$eco_name.odb
 
   # Extracted again, for the stage report

@@ -28,8 +28,9 @@ $(PE)/synth.v: $(PE_COPY)/applied \
 # the released top's final.spef, which the finish stage writes with
 # final.odb, its only target.
 PE_THREADS ?= 12
+PE_DRT_END_ITER ?= 24
 PE_DEPS := $(call src,flow/evc_inter_part_enable_config.tcl flow/evc_inter_config.tcl constraints/evc_inter_func.sdc $(FLOW_COMMON))
-PE_STAGES := $(PE)/edit_repair.odb $(PE)/edit.odb $(PE)/final.odb
+PE_STAGES := $(PE)/edit_repair.odb $(PE)/edit_held.odb $(PE)/edit.odb $(PE)/final.odb
 
 $(PE_STAGES): THREADS = $(PE_THREADS)
 
@@ -44,8 +45,22 @@ $(PE)/edit_repair.odb: $(TOP)/final.odb \
     $(call src,flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl flow/eco_scan_hold.tcl flow/eco_part_output_hold.tcl) $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,edit,flow/evc_inter_part_enable_edit.tcl)
 
-$(PE)/edit.odb: $(PE)/edit_repair.odb $(call src,flow/eco.tcl) $(PE_DEPS)
-	$(call eco_route,evc_inter_part_enable,edit)
+# The route holds every wire that the edit left: those nets' wires are typed
+# FIXED, so that the detailed router routes the edit's nets around them and
+# moves none of them; nets in violations that it cannot mend so are freed for
+# the next try. The held wires are typed ROUTED again in the routed database.
+$(PE)/edit_held.odb: $(PE)/edit_repair.odb $(call src,flow/eco_hold_wires.py)
+	@echo "openroad evc_inter_part_enable hold"
+	@openroad -python -exit flow/eco_hold_wires.py hold $< $@ $(PE)/reports/held_nets.txt \
+	  > $(PE)/logs/hold.log 2>&1 || { tail -20 $(PE)/logs/hold.log; exit 1; }
+	@grep '^hold:' $(PE)/logs/hold.log
+
+$(PE)/edit.odb: $(PE)/edit_held.odb $(call src,flow/eco.tcl flow/eco_hold_wires.py) $(PE_DEPS)
+	@cp $(PE)/edit_held.odb $(PE)/edit_route_in.odb
+	$(call eco_route,evc_inter_part_enable,edit,ECO_ROUTE_DB=edit_route_in ECO_DRT_END_ITER=$(PE_DRT_END_ITER))
+	@openroad -python -exit flow/eco_hold_wires.py release $@ $@ $(PE)/reports/held_nets.txt \
+	  > $(PE)/logs/release.log 2>&1 || { tail -20 $(PE)/logs/release.log; exit 1; }
+	@grep '^release:' $(PE)/logs/release.log
 
 $(PE)/final.odb: $(PE)/edit.odb $(call src,flow/finish.tcl) $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,finish,flow/finish.tcl)
