@@ -45,10 +45,17 @@ $(PE)/edit_repair.odb: $(TOP)/final.odb \
     $(call src,flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl flow/eco_scan_hold.tcl flow/eco_part_output_hold.tcl) $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,edit,flow/evc_inter_part_enable_edit.tcl)
 
-# The route holds every wire that the edit left: those nets' wires are typed
-# FIXED, so that the detailed router routes the edit's nets around them and
-# moves none of them; nets in violations that it cannot mend so are freed for
-# the next try. The held wires are typed ROUTED again in the routed database.
+# PE_HOLD_WIRES = 1 holds every wire that the edit left while the edit's
+# nets are routed: those nets' wires are typed FIXED, so that the detailed
+# router routes around them and rips none of them up; after a try that ends
+# with violations, the held nets in them and within PE_FREE_HALO um of them
+# are typed ROUTED again for the next try. The held wires are typed ROUTED
+# again in the routed database. Run record Release 1.1.1: PART_EN Power-On
+# Mend, section Held wires, gives what it gained; by default the edit's nets
+# are routed with every other wire free to move, as for the second layout.
+PE_HOLD_WIRES ?= 0
+PE_FREE_HALO ?= 1
+ifeq ($(PE_HOLD_WIRES),1)
 $(PE)/edit_held.odb: $(PE)/edit_repair.odb $(call src,flow/eco_hold_wires.py)
 	@echo "openroad evc_inter_part_enable hold"
 	@openroad -python -exit flow/eco_hold_wires.py hold $< $@ $(PE)/reports/held_nets.txt \
@@ -57,10 +64,14 @@ $(PE)/edit_held.odb: $(PE)/edit_repair.odb $(call src,flow/eco_hold_wires.py)
 
 $(PE)/edit.odb: $(PE)/edit_held.odb $(call src,flow/eco.tcl flow/eco_hold_wires.py) $(PE_DEPS)
 	@cp $(PE)/edit_held.odb $(PE)/edit_route_in.odb
-	$(call eco_route,evc_inter_part_enable,edit,ECO_ROUTE_DB=edit_route_in ECO_DRT_END_ITER=$(PE_DRT_END_ITER))
+	$(call eco_route,evc_inter_part_enable,edit,ECO_ROUTE_DB=edit_route_in ECO_DRT_END_ITER=$(PE_DRT_END_ITER) ECO_FREE_HALO=$(PE_FREE_HALO))
 	@openroad -python -exit flow/eco_hold_wires.py release $@ $@ $(PE)/reports/held_nets.txt \
 	  > $(PE)/logs/release.log 2>&1 || { tail -20 $(PE)/logs/release.log; exit 1; }
 	@grep '^release:' $(PE)/logs/release.log
+else
+$(PE)/edit.odb: $(PE)/edit_repair.odb $(call src,flow/eco.tcl) $(PE_DEPS)
+	$(call eco_route,evc_inter_part_enable,edit)
+endif
 
 $(PE)/final.odb: $(PE)/edit.odb $(call src,flow/finish.tcl) $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,finish,flow/finish.tcl)

@@ -539,6 +539,16 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - pass
      - 5,445 (sign-off)
      - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO, second layout's edit with held wires (routed database)
+     - ``evc_inter_part_enable``
+     - detailed route in five tries, 0 violations; 1,118 nets changed by ``scripts/def_net_changes.py``, no sign-off
+     - +0.4 (extracted)
+     - 0
+     - +5.3
+     - not read
+     - not run
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -320,10 +320,79 @@ iteration (the first layout: 3,279) and reached 0 in its sixth. The goal
 allows 368 such moves. The first layout's count is not known, because its
 sign-off stopped before ``goals``.
 
-The next fix is a route that keeps every other wire in place: in a session
-of its own, each unchanged net is read as a special net with its shapes as
-special wires, only the edit's nets are routed, and their wires are spliced
-into the edited database. This was not tried.
+Held wires
+----------
+
+The third route kept the second layout's edit (``edit_repair.odb`` built at
+413f172, unchanged) and held the other wires. ``flow/eco_hold_wires.py``
+types every path of the 40,792 nets that still have their wires FIXED
+instead of ROUTED; each wire is encoded again with the same calls and
+checked to differ only in the path opcodes' type bits. The detailed router
+reads a FIXED wire as fixed and routes the 538 nets without wires around it.
+After the route the held wires are typed ROUTED again. This replaced the
+plan of special nets spliced through DEF, which was not needed.
+
+A first route with the flow's 65 router iterations was stopped after its
+ninth at 97 violations (16:09 to 16:53 UTC), since each iteration mended
+only a few. The tries below ran on 12 threads from 17:01 to 19:50 UTC. The
+scripts changed between tries (commit 675fd34 holds them as they were after
+the third), and the steps between tries were partly run by hand, so no
+single ``make`` run repeats this route:
+
+.. list-table:: Tries of the held route
+   :header-rows: 1
+
+   * - try
+     - router iterations
+     - violations left
+     - then
+   * - 1
+     - 7
+     - 108
+     - the wires of the 123 nets in them removed (by hand: the loop's first
+       version lost the escaped brackets of bus names)
+   * - 2
+     - 7
+     - 97
+     - the wires of the 67 nets in them removed, then 876 held nets in and
+       within 1 um of the 103 violations of its sixth iteration typed ROUTED
+   * - 3
+     - 7
+     - 92
+     - 301 held nets in and within 1 um of the 92 violations typed ROUTED
+   * - 4
+     - stopped in its first iteration on DRT-1231 at
+       ``u_axi.aw_address_q[6]``'s SE pin
+     - --
+     - the wires of that flop's 5 nets removed
+   * - 5
+     - 9
+     - 0
+     - routed
+
+In the first try's sixth iteration, 53 of 128 violations lay in one spot
+at the south edge (x 200 to 211 um, y 4 to 8 um), near which the edit
+placed 3 cells (a hold buffer, a rebuffer and the ``aresetn`` sample
+register), and 69 beside the 187 new cells at x 200 to 220 um, y 220 to
+260 um. In the third try's sixth iteration all 96 lay in the south spot.
+The second layout's route met violations in the same spot and cleared
+them in its ninth iteration. The held route's database reads setup +0.4 ps
+and hold +5.3 ps (flow report).
+
+It gained nothing. ``scripts/def_net_changes.py`` on the start DEF and this
+route's ``final.def`` counts 326 new nets, 126 start nets with changed
+connections and 666 moved nets, 1,118 in all (the second layout: 667 moved,
+1,119 in all by the same script; sign-off counted 1,110). Comparing the
+wires in the databases, 632 held nets changed, all among the 1,292 that the
+tries freed, and none of those that stayed held: the router moved about
+half of the nets that it was given. No sign-off ran on this route.
+
+``make PE_HOLD_WIRES=1`` builds the held route with the loop as it stands
+(a try of up to 25 iterations, then the held nets in and within
+``PE_FREE_HALO`` um of the violations freed); by default the flow routes as
+for the second layout. A ``make`` run with ``PE_HOLD_WIRES=1
+PE_FREE_HALO=0``, which frees only the nets whose wires touch a violation,
+was started at 19:57 UTC and had not finished when the session ended.
 
 Own checks on the second layout
 -------------------------------
@@ -357,6 +426,12 @@ What is open
 
 - ``goals`` fails on ``nets_rerouted`` (1,110, at most 850), so release
   1.1.1 has no SIGNOFF PASS and its ``--release`` run did not take place.
+  Holding the other wires moved as many (666, section Held wires): the
+  violations that the router could not mend around held wires lay in one
+  crowded spot, and it moved about half of the nets freed for them. Not
+  tried to the end: freeing only the nets whose wires touch a violation
+  (started with ``PE_FREE_HALO=0``), and spreading the edit's cells at the
+  south-edge spot.
 - The ECO sits on release 1.0 as rebuilt on this machine, whose top misses
   setup by 10.7 ps before the edit (the edit's repair closes it at +1.3 ps).
   Why the partition's rebuild parts from its record after global route was

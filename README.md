@@ -24,7 +24,9 @@ second layout built at 413f172). Flat timing passes in all eight contexts,
 its power-on runs pass on its netlists, and its own checks and hand-off
 read-backs pass. Its sign-off with `--record` passes 29 checks and fails
 `goals`: the detailed route rerouted 1,110 nets against the ECO's bound of
-850, so release 1.1.1 is not signed off. The
+850, so release 1.1.1 is not signed off. A route of the same edit that held
+every other wire (`make PE_HOLD_WIRES=1`, off by default) changed as many
+nets (1,118 by the project's count) and was not signed off. The
 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
@@ -84,8 +86,12 @@ Open:
 - Release 1.1.1 (the `PART_EN` mend) is not released. Its sign-off fails
   `goals` on `nets_rerouted` (1,110, at most 850): the detailed router
   moved 667 untouched start nets beside the new cells, where release 1.1
-  moved 356 on the released top. A route that holds every other wire has
-  not been tried. Its ECO top was built on the rebuilt release 1.0 top
+  moved 356 on the released top. A route that types every other wire
+  FIXED, and frees held nets only around the violations left, moved 666
+  (five tries, partly by hand, so no single `make` run repeats it): the
+  router moved about half of the 1,292 nets freed around one crowded spot at
+  the south edge. Freeing only the nets in each violation was started and
+  not finished. Its ECO top was built on the rebuilt release 1.0 top
   (below), not on the released database, and no clean-clone build of it has
   run. The edit now adds delay cells where a partition output launches a
   top hold path with less than 15 ps on the partition's FF view, because
