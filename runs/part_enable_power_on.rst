@@ -392,7 +392,10 @@ half of the nets that it was given. No sign-off ran on this route.
 ``PE_FREE_HALO`` um of the violations freed); by default the flow routes as
 for the second layout. A ``make`` run with ``PE_HOLD_WIRES=1
 PE_FREE_HALO=0``, which frees only the nets whose wires touch a violation,
-was started at 19:57 UTC and had not finished when the session ended.
+was started at 19:57 UTC. Its first try repeated the first route's
+counts through the ninth iteration (97 violations) and read 96 after the
+tenth, the first "guides tiles" iteration, at 20:49 UTC; it was stopped
+there, with the session's end, and its result is not known.
 
 Own checks on the second layout
 -------------------------------
