@@ -21,24 +21,37 @@ endef
 # (or of ECO_ROUTE_DB, given in ENVIRONMENT) into NAME.odb. A try that stops
 # on pins without access (DRT-1231) is followed by one with those instances'
 # nets' wires removed. A try that ends with violations leaves its route, and
-# where wires were held (flow/eco_hold_wires.py) the held nets in and within
+# where wires were held (by ECO_HOLD_SCRIPT: flow/eco_hold_wires.py by
+# default, or flow/eco_special_route.py) the held nets in and within
 # ECO_FREE_HALO um (1 by default) of the violations are freed for the next.
+# With ECO_ROUTE_FROM_DEF = 1 each try reads the route database as DEF and
+# guides, written by the def step. A level that holds wires as special ones
+# names the script that frees a blocked pin's nets as ECO_UNBLOCK_SCRIPT.
 define eco_route
 @for try in 1 2 3 4 5 6; do \
   echo "openroad $(1) $(2)_route, try $$try"; \
   rm -f build/$(1)/reports/$(2)_free_nets.txt build/$(1)/reports/$(2)_violation_boxes.txt; \
+  if [ "$$(env $(3) sh -c 'echo $${ECO_ROUTE_FROM_DEF:-0}')" = 1 ]; then \
+    $(3) ECO_STEP=def ECO_NAME=$(2) FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
+      -log build/$(1)/logs/$(2)_def_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_def_$$try.out 2>&1 || \
+      { tail -20 build/$(1)/logs/$(2)_def_$$try.out; exit 1; }; \
+  fi; \
   $(3) ECO_STEP=route ECO_NAME=$(2) FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
     -log build/$(1)/logs/$(2)_route_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_route_$$try.out 2>&1 && exit 0; \
   pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' build/$(1)/logs/$(2)_route_$$try.out | awk '{print $$3}' | sort -u); \
   if [ -n "$$pins" ]; then \
     echo "  no pin access at" $$pins; \
-    $(3) ECO_STEP=unblock ECO_NAME=$(2) ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
+    db=build/$(1)/$$(env $(3) sh -c 'echo $${ECO_ROUTE_DB:-$(2)_repair}').odb; \
+    if [ -n "$$(env $(3) sh -c 'echo $${ECO_UNBLOCK_SCRIPT:-}')" ]; then \
+      $(3) openroad -python -exit $$(env $(3) sh -c 'echo $${ECO_UNBLOCK_SCRIPT}') unblock $$db $$db "$$pins" \
+        > build/$(1)/logs/$(2)_unblock_$$try.log 2>&1 || { tail -20 build/$(1)/logs/$(2)_unblock_$$try.log; exit 1; }; \
+    else $(3) ECO_STEP=unblock ECO_NAME=$(2) ECO_BLOCKED_PINS="$$pins" FLOW_CONFIG=flow/$(1)_config.tcl openroad -no_init -exit \
       -log build/$(1)/logs/$(2)_unblock_$$try.log flow/eco.tcl > build/$(1)/logs/$(2)_unblock_$$try.out 2>&1 || \
-      { tail -20 build/$(1)/logs/$(2)_unblock_$$try.out; exit 1; }; \
+      { tail -20 build/$(1)/logs/$(2)_unblock_$$try.out; exit 1; }; fi; \
   elif [ -f build/$(1)/reports/$(2)_violation_boxes.txt ]; then \
     db=build/$(1)/$$(env $(3) sh -c 'echo $${ECO_ROUTE_DB:-$(2)_repair}').odb; \
     echo "  $$(wc -l < build/$(1)/reports/$(2)_violation_boxes.txt) violations left"; \
-    openroad -python -exit flow/eco_hold_wires.py free $$db $$db build/$(1)/reports/$(2)_free_nets.txt \
+    $(3) openroad -python -exit $$(env $(3) sh -c 'echo $${ECO_HOLD_SCRIPT:-flow/eco_hold_wires.py}') free $$db $$db build/$(1)/reports/$(2)_free_nets.txt \
       build/$(1)/reports/$(2)_violation_boxes.txt $$(env $(3) sh -c 'echo $${ECO_FREE_HALO:-1}') \
       > build/$(1)/logs/$(2)_free_$$try.log 2>&1 || { tail -20 build/$(1)/logs/$(2)_free_$$try.log; exit 1; }; \
     grep '^free:' build/$(1)/logs/$(2)_free_$$try.log; \

@@ -31,6 +31,17 @@ proc read_extracted {spef} {
   foreach corner $corners { read_spef -corner $corner $spef }
 }
 
+# Extracted again after the route, for the stage report
+proc report_routed {eco_name} {
+  global out_dir rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $out_dir/$eco_name.spef
+  read_extracted $out_dir/$eco_name.spef
+  report_eco after
+  report_stage $eco_name
+}
+
 # Each step runs in a session of its own (ECO_STEP). Extraction drops the
 # router's patches from the wires, and the detailed router then read the
 # whole block as 650,000 violations, so the repair starts from a database
@@ -206,9 +217,25 @@ if {$step eq "extract"} {
   puts "eco: wires of $freed nets at blocked pins removed"
   write_db $out_dir/${route_db}.odb
 
-} elseif {$step eq "route"} {
-  # Detailed route
+} elseif {$step eq "def"} {
+  # The route database as DEF and guides, for a route from DEF
   read_db $out_dir/${route_db}.odb
+  write_def $out_dir/${route_db}.def
+  write_guides $out_dir/${route_db}.guide
+
+} elseif {$step eq "route"} {
+  # Detailed route. With special wires held (flow/eco_special_route.py) the
+  # router stopped in writing its access points to a database read as such
+  # (a crash in the database's access point update), so such a level reads
+  # the route database from the DEF and guides of the def step
+  # (ECO_ROUTE_FROM_DEF)
+  if {[info exists ::env(ECO_ROUTE_FROM_DEF)] && $::env(ECO_ROUTE_FROM_DEF)} {
+    read_physical_views
+    read_def $out_dir/${route_db}.def
+    read_guides $out_dir/${route_db}.guide
+  } else {
+    read_db $out_dir/${route_db}.odb
+  }
   set drc_report $out_dir/reports/${eco_name}_drc.rpt
   file delete -force $drc_report
   # A level may end the router earlier (ECO_DRT_END_ITER): with held wires,
@@ -250,13 +277,17 @@ if {$step eq "extract"} {
     close $file
     error "eco: $violations violations left, [dict size $in_violation] nets in them"
   }
+  # A level whose held wires the route read as special ones
+  # (flow/eco_special_route.py) names the routed database ECO_ROUTE_OUT,
+  # splices its wires into the edit and reports in the report step
+  if {[info exists ::env(ECO_ROUTE_OUT)]} {
+    write_db $out_dir/$::env(ECO_ROUTE_OUT).odb
+    return
+  }
   write_db $out_dir/$eco_name.odb
+  report_routed $eco_name
 
-  # Extracted again, for the stage report
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out_dir/$eco_name.spef
-  read_extracted $out_dir/$eco_name.spef
-  report_eco after
-  report_stage $eco_name
+} elseif {$step eq "report"} {
+  read_db $out_dir/$eco_name.odb
+  report_routed $eco_name
 }

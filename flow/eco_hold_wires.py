@@ -20,72 +20,13 @@
 # A wire is decoded and encoded again with the same calls, so its data stay
 # the same word for word and only the path opcodes' type bits change; each
 # net is checked for that, and any other difference stops the script.
+import os
 import sys
 
 import odb
 
-D = odb.dbWireDecoder
-
-
-def decode(wire):
-    decoder = D()
-    decoder.begin(wire)
-    ops = []
-    while True:
-        op = decoder.next()
-        if op == D.END_DECODE:
-            return ops
-        if op == D.PATH:
-            ops.append(("PATH", decoder.getLayer(), decoder.getWireType()))
-        elif op == D.RULE:
-            ops.append(("RULE", decoder.getRule()))
-        elif op == D.POINT:
-            ops.append(("POINT",) + tuple(decoder.getPoint()))
-        elif op == D.POINT_EXT:
-            ops.append(("POINT_EXT",) + tuple(decoder.getPoint_ext()))
-        elif op == D.TECH_VIA:
-            ops.append(("TECH_VIA", decoder.getTechVia()))
-        elif op == D.VIA:
-            ops.append(("VIA", decoder.getVia()))
-        elif op == D.RECT:
-            # The decoder's getRect returns through reference arguments,
-            # which the Python binding cannot pass: read the four offsets
-            # from the wire's data at the opcode's index
-            index = decoder.getJunctionId()
-            ops.append(("RECT",) + tuple(wire.getData(index + k) for k in range(4)))
-        else:
-            # Junctions, shorts, virtual wires, terminals and colours do not
-            # occur in this flow's routed wires; any of them stops the script
-            raise RuntimeError(f"net {wire.getNet().getName()}: opcode {op} is not handled")
-
-
-def encode(wire, ops, wire_type):
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    i = 0
-    while i < len(ops):
-        op = ops[i]
-        kind = op[0]
-        if kind == "PATH":
-            if i + 1 < len(ops) and ops[i + 1][0] == "RULE":
-                encoder.newPath(op[1], wire_type, ops[i + 1][1])
-                i += 2
-                continue
-            encoder.newPath(op[1], wire_type)
-        elif kind == "RULE":
-            raise RuntimeError(f"net {wire.getNet().getName()}: a rule without its path")
-        elif kind == "POINT":
-            encoder.addPoint(op[1], op[2])
-        elif kind == "POINT_EXT":
-            encoder.addPoint(op[1], op[2], op[3])
-        elif kind == "TECH_VIA":
-            encoder.addTechVia(op[1])
-        elif kind == "VIA":
-            encoder.addVia(op[1])
-        elif kind == "RECT":
-            encoder.addRect(op[1], op[2], op[3], op[4])
-        i += 1
-    encoder.end()
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_wires import decode, encode, near_violations  # noqa: E402
 
 
 def raw(wire):
@@ -125,28 +66,7 @@ def shape_boxes(wire):
 
 
 def free_near(block, name_file, box_file, halo_um):
-    dbu = block.getDbUnitsPerMicron()
-    halo = int(float(halo_um) * dbu)
-    grid = 5 * dbu
-    cells = {}
-    with open(box_file) as listing:
-        for line in listing:
-            if not line.split():
-                continue
-            x0, y0, x1, y1 = (int(round(float(v) * dbu)) for v in line.split())
-            box = (x0 - halo, y0 - halo, x1 + halo, y1 + halo)
-            for gx in range(box[0] // grid, box[2] // grid + 1):
-                for gy in range(box[1] // grid, box[3] // grid + 1):
-                    cells.setdefault((gx, gy), []).append(box)
-
-    def near(rect):
-        for gx in range(rect[0] // grid, rect[2] // grid + 1):
-            for gy in range(rect[1] // grid, rect[3] // grid + 1):
-                for box in cells.get((gx, gy), ()):
-                    if rect[0] <= box[2] and rect[2] >= box[0] and rect[1] <= box[3] and rect[3] >= box[1]:
-                        return True
-        return False
-
+    near = near_violations(box_file, halo_um, block.getDbUnitsPerMicron())
     with open(name_file) as listing:
         named = set(listing.read().split())
     freed = 0

@@ -45,17 +45,48 @@ $(PE)/edit_repair.odb: $(TOP)/final.odb \
     $(call src,flow/evc_inter_part_enable_edit.tcl flow/evc_inter_fences.tcl flow/eco_scan_hold.tcl flow/eco_part_output_hold.tcl) $(PE_DEPS)
 	$(call openroad,evc_inter_part_enable,edit,flow/evc_inter_part_enable_edit.tcl)
 
-# PE_HOLD_WIRES = 1 holds every wire that the edit left while the edit's
-# nets are routed: those nets' wires are typed FIXED, so that the detailed
-# router routes around them and rips none of them up; after a try that ends
-# with violations, the held nets in them and within PE_FREE_HALO um of them
-# are typed ROUTED again for the next try. The held wires are typed ROUTED
-# again in the routed database. Run record Release 1.1.1: PART_EN Power-On
-# Mend, section Held wires, gives what it gained; by default the edit's nets
-# are routed with every other wire free to move, as for the second layout.
+# PE_HOLD_WIRES says whether the wires that the edit left are held while
+# the edit's nets are routed:
+# - 0 (the default): every other wire is free to move, as for the second
+#   layout.
+# - special: the route runs on a scratch database in which those nets are
+#   special, their wires special boxes of the same shapes
+#   (flow/eco_special_route.py), read by the router from DEF and guides.
+#   The router moves no special shape. After a try that ends with
+#   violations, the held nets in them and within PE_FREE_HALO um of them
+#   (only the named ones where it is negative) become ordinary nets with
+#   their wires for the next try. The routed nets' wires are then copied
+#   into the edit, whose held nets keep theirs word for word.
+# - fixed: those wires are typed FIXED (flow/eco_hold_wires.py); the router
+#   still moved them where it met violations.
+# Run record Release 1.1.1: PART_EN Power-On Mend, sections Held wires and
+# Special wires, gives what each gained: neither routed to 0 violations
+# within the ECO's bound on rerouted nets.
 PE_HOLD_WIRES ?= 0
 PE_FREE_HALO ?= 1
-ifeq ($(PE_HOLD_WIRES),1)
+ifeq ($(PE_HOLD_WIRES),special)
+PE_SPECIAL_ENV := ECO_ROUTE_DB=edit_route_in ECO_ROUTE_OUT=edit_routed ECO_DRT_END_ITER=$(PE_DRT_END_ITER) \
+  ECO_FREE_HALO=$(PE_FREE_HALO) ECO_HOLD_SCRIPT=flow/eco_special_route.py ECO_UNBLOCK_SCRIPT=flow/eco_special_route.py \
+  ECO_ROUTE_FROM_DEF=1 \
+  ECO_HOLD_BASE=$(PE)/edit_repair.odb ECO_HELD_LIST=$(PE)/reports/held_nets_route.txt
+
+$(PE)/edit_held.odb: $(PE)/edit_repair.odb $(call src,flow/eco_special_route.py)
+	@echo "openroad evc_inter_part_enable hold"
+	@openroad -python -exit flow/eco_special_route.py hold $< $@ $(PE)/reports/held_nets.txt \
+	  > $(PE)/logs/hold.log 2>&1 || { tail -20 $(PE)/logs/hold.log; exit 1; }
+	@grep '^hold:' $(PE)/logs/hold.log
+
+$(PE)/edit.odb: $(PE)/edit_held.odb $(call src,flow/eco.tcl flow/eco_special_route.py) $(PE_DEPS)
+	@cp $(PE)/edit_held.odb $(PE)/edit_route_in.odb
+	@cp $(PE)/reports/held_nets.txt $(PE)/reports/held_nets_route.txt
+	$(call eco_route,evc_inter_part_enable,edit,$(PE_SPECIAL_ENV))
+	@echo "openroad evc_inter_part_enable splice"
+	@openroad -python -exit flow/eco_special_route.py splice $(PE)/edit_repair.odb $(PE)/edit_routed.odb \
+	  $(PE)/edit_spliced.odb $(PE)/reports/held_nets_route.txt > $(PE)/logs/splice.log 2>&1 || { tail -20 $(PE)/logs/splice.log; exit 1; }
+	@grep '^splice:' $(PE)/logs/splice.log
+	@mv $(PE)/edit_spliced.odb $@
+	$(call openroad,evc_inter_part_enable,edit_report,flow/eco.tcl,ECO_STEP=report ECO_NAME=edit)
+else ifeq ($(PE_HOLD_WIRES),fixed)
 $(PE)/edit_held.odb: $(PE)/edit_repair.odb $(call src,flow/eco_hold_wires.py)
 	@echo "openroad evc_inter_part_enable hold"
 	@openroad -python -exit flow/eco_hold_wires.py hold $< $@ $(PE)/reports/held_nets.txt \

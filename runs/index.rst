@@ -549,6 +549,16 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - not run
      - not read
      - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO, second layout's edit with special held wires, third try (spliced database)
+     - ``evc_inter_part_enable``
+     - detailed route with 37 violations left; 1,030 of 2,212 freed nets moved, no sign-off
+     - -12.6 (extracted)
+     - -12.6
+     - +5.8
+     - not read
+     - 37 (router)
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

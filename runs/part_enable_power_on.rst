@@ -329,8 +329,9 @@ types every path of the 40,792 nets that still have their wires FIXED
 instead of ROUTED; each wire is encoded again with the same calls and
 checked to differ only in the path opcodes' type bits. The detailed router
 reads a FIXED wire as fixed and routes the 538 nets without wires around it.
-After the route the held wires are typed ROUTED again. This replaced the
-plan of special nets spliced through DEF, which was not needed.
+After the route the held wires are typed ROUTED again. The router still
+moved FIXED wires where it met violations (below); special wires, which it
+never moves, came next (section Special wires).
 
 A first route with the flow's 65 router iterations was stopped after its
 ninth at 97 violations (16:09 to 16:53 UTC), since each iteration mended
@@ -387,7 +388,8 @@ wires in the databases, 632 held nets changed, all among the 1,292 that the
 tries freed, and none of those that stayed held: the router moved about
 half of the nets that it was given. No sign-off ran on this route.
 
-``make PE_HOLD_WIRES=1`` builds the held route with the loop as it stands
+``make PE_HOLD_WIRES=fixed`` (named ``PE_HOLD_WIRES=1`` until the next
+section's commit) builds the held route with the loop as it stands
 (a try of up to 25 iterations, then the held nets in and within
 ``PE_FREE_HALO`` um of the violations freed); by default the flow routes as
 for the second layout. A ``make`` run with ``PE_HOLD_WIRES=1
@@ -396,6 +398,112 @@ was started at 19:57 UTC. Its first try repeated the first route's
 counts through the ninth iteration (97 violations) and read 96 after the
 tenth, the first "guides tiles" iteration, at 20:49 UTC; it was stopped
 there, with the session's end, and its result is not known.
+
+Special wires
+-------------
+
+The router moves no shape of a special net, so the fourth route held the
+other wires as special ones, on the same edit (``edit_repair.odb`` built
+at 413f172). ``flow/eco_special_route.py hold`` makes each of the 40,792
+nets that keep their wires special, with every segment, via and patch of
+its wire as a special box of the same layer and extent (checked shape for
+shape against the wire's path iterator and its patch opcodes), and takes
+away its guides, which the router otherwise reads as unconnected
+(DRT-0218). The 538 nets without wires stay ordinary and are the only ones
+routed. ``splice`` copies the routed nets' wires into the edit, opcode for
+opcode, so that the held nets keep their wires word for word; ``free`` and
+``unblock`` make held nets ordinary again, with the wire and guides of the
+edit, for a next try. Each try reads the route database as DEF and guides
+(the ``def`` step of ``flow/eco.tcl``).
+
+All tries ran by hand, with the steps of the make loop but with the
+settings changed between them, so no ``make`` run repeats them; ``make
+PE_HOLD_WIRES=special`` runs the loop and was not run as a whole. Times
+are UTC on 28 and 29 December:
+
+.. list-table:: Tries of the special-wire route (24 router iterations each)
+   :header-rows: 1
+
+   * - try
+     - start
+     - threads
+     - violations left
+     - notes
+   * - 1, from the database
+     - 21:31
+     - 12
+     - 189 (141 at the 13th iteration)
+     - routed, then crashed writing its access points to the database
+       (signal 11 in ``dbITerm::setAccessPoint``, from the router's access
+       point update), so nothing was kept
+   * - 1, from DEF and guides
+     - 21:55
+     - 7
+     - 164, on 135 nets
+     - no crash; 98 violations at x 200 to 220 um, y 0 to 20 um (the
+       south-edge spot), 60 at x 200 to 220 um, y 220 to 260 um; the start
+       of the second try 2
+   * - 1, from the database with its 23,219 stored access points removed
+     - 21:55
+     - 7
+     - 185, on 158 nets
+     - no crash either; the start of the first try 2
+   * - 2, the 93 held nets named in violations freed
+     - 22:34
+     - 7
+     - 231, on 111 nets
+     - first stopped on DRT-1231 at ``u_axi.aw_address_q[6]``'s SE pin;
+       ``unblock`` then removed the wires of that flop's 5 nets. The
+       northern spot cleared, and 164 of 198 violations at the fifth
+       iteration lay in the south-edge spot. 95 of the 97 freed nets
+       changed.
+   * - 2, the 381 held nets with a shape touching a violation freed
+     - 22:34
+     - 7
+     - about 200 at the 22nd iteration
+     - stopped there
+   * - 3, from the first try 2, every held net with a shape in x 197 to
+       216 um, y 0 to 12 um freed as well (2,212 freed in all)
+     - 23:28
+     - 12
+     - 37, on 13 nets
+     - 460 after its first iteration, 34 at the 11th; 1,030 of the 2,212
+       freed nets changed
+
+.. code-block:: text
+
+   try 3, router report at its end (reports/edit_spr_drc.rpt)
+        20 violation type: Minimum Cut
+        10 violation type: Lef58EolKeepOut
+         4 violation type: Metal Spacing
+         2 violation type: Short
+         1 violation type: Lef58SpacingEndOfLine
+
+The south-edge spot is where the edit's changes crowd. The edit takes the
+clock and scan enable of the ``aresetn`` sample register from the nearest
+AXI slave register, so its 39-pin scan-enable net (``net38369``, driven by
+``load_slew38371``) and a 10-pin ``aclk`` leaf (``clknet_4_5__leaf_aclk``)
+lose their wires and must be routed again across the spot, beside the nets
+that the edit's setup repair changed there (``rebuffer41521`` to
+``rebuffer41523``, ``rebuffer42516`` and their nets). Of the cells in x 198
+to 214 um, y 0 to 12 um, 127 have a pin on a net that the router must
+route, and nearly 2,000 held nets have a shape on M1 there.
+
+It gained nothing towards the goal. The edit's nets alone count 452 (326
+new, 126 with changed connections), which leaves 398 moved nets under the
+bound of 850. Freeing only the nets in violations did not converge in the
+south-edge spot, and freeing the spot converged close to 0 but moved 1,030
+nets. No layout of this route was finished and no sign-off ran on it. Its
+third try, spliced into the edit with its 37 violations and read by the
+``report`` step of ``flow/eco.tcl`` as a test of that step, gave setup
+-12.6 ps at ``u_expand.small16_q`` and hold +5.8 ps (flow report; the
+second layout's route read setup +1.3 ps).
+``make PE_HOLD_WIRES=special`` keeps the method, off by default.
+
+The next step, not tried: an edit that takes the sample register's scan
+enable and clock from nets outside the crowded spot, so that the 39-pin
+scan-enable net keeps its wire, and a look at whether the setup repair's
+rebuffers in the spot are needed.
 
 Own checks on the second layout
 -------------------------------
@@ -429,15 +537,22 @@ What is open
 
 - ``goals`` fails on ``nets_rerouted`` (1,110, at most 850), so release
   1.1.1 has no SIGNOFF PASS and its ``--release`` run did not take place.
-  Holding the other wires moved as many (666, section Held wires): the
-  violations that the router could not mend around held wires lay in one
-  crowded spot, and it moved about half of the nets freed for them. Not
-  tried to the end: freeing only the nets whose wires touch a violation
-  (started with ``PE_FREE_HALO=0``), and spreading the edit's cells at the
-  south-edge spot.
+  Holding the other wires moved as many (666, section Held wires), and
+  holding them as special wires either left violations in one crowded spot
+  at the south edge or, with that spot freed, moved 1,030 nets (section
+  Special wires). The edit routes a 39-pin scan-enable net and an ``aclk``
+  leaf again across that spot, because the ``aresetn`` sample register
+  takes its scan enable and clock from the nearest AXI slave register; an
+  edit that avoids this was not tried.
 - The ECO sits on release 1.0 as rebuilt on this machine, whose top misses
   setup by 10.7 ps before the edit (the edit's repair closes it at +1.3 ps).
   Why the partition's rebuild parts from its record after global route was
   not traced, nor why the partition's FF view reads ``buf_free`` 8.0 ps
-  later than flat timing.
+  later than flat timing. The view is written in a session of its own
+  corner and without port drivers. Two trial views written from the
+  partition's functional constraints without the 8 ps hold uncertainty,
+  and without the timing derates, came out byte for byte equal to the
+  flow's FF view (29 December, ``flow/abstract.tcl`` with ``VIEW=ff`` and a
+  scratch ``VIEW_DIR``), so the view carries neither, and the difference
+  comes from neither.
 - No clean-clone build of release 1.1.1 has run.

@@ -24,9 +24,10 @@ second layout built at 413f172). Flat timing passes in all eight contexts,
 its power-on runs pass on its netlists, and its own checks and hand-off
 read-backs pass. Its sign-off with `--record` passes 29 checks and fails
 `goals`: the detailed route rerouted 1,110 nets against the ECO's bound of
-850, so release 1.1.1 is not signed off. A route of the same edit that held
-every other wire (`make PE_HOLD_WIRES=1`, off by default) changed as many
-nets (1,118 by the project's count) and was not signed off. The
+850, so release 1.1.1 is not signed off. Routes of the same edit that held
+every other wire, typed FIXED (`make PE_HOLD_WIRES=fixed`) or as special
+wires (`make PE_HOLD_WIRES=special`), both off by default, changed as many
+nets or more, or left violations, and were not signed off. The
 1100 MHz grade (release 1.2) is not
 released. Its partition passes sign-off with `--record` (run *Grade Third
 Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
@@ -90,14 +91,21 @@ Open:
   FIXED, and frees held nets only around the violations left, moved 666
   (five tries, partly by hand, so no single `make` run repeats it): the
   router moved about half of the 1,292 nets freed around one crowded spot at
-  the south edge. Freeing only the nets in each violation was started and
-  not finished. Its ECO top was built on the rebuilt release 1.0 top
+  the south edge. A route that holds them as special wires, which the
+  router never moves, left 231 violations in that spot when only the nets
+  in violations were freed, and 37 with 1,030 nets moved when the spot was
+  freed (run record, section Special wires). The spot is crowded by the
+  edit itself: the `aresetn` sample register takes its scan enable and
+  clock from the nearest AXI slave register, so a 39-pin scan-enable net
+  and an `aclk` leaf are routed again across it. An edit that avoids this
+  was not tried. Its ECO top was built on the rebuilt release 1.0 top
   (below), not on the released database, and no clean-clone build of it has
   run. The edit now adds delay cells where a partition output launches a
   top hold path with less than 15 ps on the partition's FF view, because
   that view read `buf_free` of `u_part_4` 8.0 ps later than flat timing,
   which failed by 1.7 ps in the first layout. Why the view differs was not
-  traced. Release 1.1 as signed off was built by `make` at commit 132c260.
+  traced; the view does not change when the partition's hold uncertainty or
+  its timing derates are left out (run record, section What is open). Release 1.1 as signed off was built by `make` at commit 132c260.
 - Release 1.0 does not rebuild byte for byte on the current machine. The
   partition matches its record through global route and then differs a
   little (sign-off with `--release` passes: setup +27.6 ps, hold +7.0 ps,
