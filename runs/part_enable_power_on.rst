@@ -500,6 +500,12 @@ third try, spliced into the edit with its 37 violations and read by the
 second layout's route read setup +1.3 ps).
 ``make PE_HOLD_WIRES=special`` keeps the method, off by default.
 
+A trial that gave the 179 unrouted nets that exist in the start database
+their start wires, as ordinary wires beside the special ones, so that the
+router would only join the new pins to them, stopped after the first
+router iteration on DRT-0206 (checkConnectivity) at 00:31 UTC on 29
+December: the router does not complete a partly routed net.
+
 The next step, not tried: an edit that takes the sample register's scan
 enable and clock from nets outside the crowded spot, so that the 39-pin
 scan-enable net keeps its wire, and a look at whether the setup repair's
