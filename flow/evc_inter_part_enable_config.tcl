@@ -13,6 +13,11 @@ set finish_stage edit
 # -8.1 ps routed at the same place in the first trial)
 set pe_setup_margin 25
 
+# Which endpoints the edit's setup repair works on: edit (those whose slack
+# the edit changed, and those that failed in the start database) or all
+# (every endpoint under the margin, as for the second layout)
+if {![info exists pe_repair_scope]} { set pe_repair_scope edit }
+
 # Hold margin at FF of the top's endpoints launched by a partition output
 # (flow/eco_part_output_hold.tcl): the 8.0 ps by which the partition's view
 # read later than flat timing, and the edit's 5 ps hold margin, rounded up

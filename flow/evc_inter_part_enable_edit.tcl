@@ -22,6 +22,19 @@ read_constraints
 foreach corner $corners { read_spef -corner $corner $pe_start_dir/final.spef }
 report_edit start
 
+# Setup slack of each endpoint under the repair margin, on the start
+# database's extraction, so that the repair can tell the paths that the
+# edit changes from those that it leaves as they were
+proc endpoint_slacks {limit} {
+  set slacks {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+    dict set slacks [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+  }
+  return $slacks
+}
+set start_slacks [endpoint_slacks $pe_setup_margin]
+puts "edit: [dict size $start_slacks] endpoints under $pe_setup_margin ps of setup slack in the start database"
+
 # The edit is tracked by the global router, so that only the nets it
 # touches lose their wires
 remove_fillers
@@ -47,11 +60,15 @@ proc output_of {inst} {
   return $net
 }
 
-# A port's signal after its input buffers
+# A port's signal after its input buffers and hold buffers: the first net
+# with more than one load or a load that is no buffer
 proc port_signal {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {[llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
+  while 1 {
+    set loads {}
+    foreach term [$net getITerms] { if {[$term isInputSignal]} { lappend loads $term } }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
     if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
     set net [[$inst findITerm Y] getNet]
   }
@@ -91,6 +108,17 @@ proc new_flop {name net_name {master SDFHx1_ASAP7_75t_L}} {
   return $inst
 }
 
+# Clock nets of the start flops whose names match a pattern
+proc clock_nets {pattern} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+    dict set nets [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  return [dict keys $nets]
+}
+
 # Registers of the start database
 set reset_top [output_of [find_flop reset_top_q]]
 set request [output_of [find_flop request]]
@@ -114,11 +142,64 @@ for {set p 0} {$p < 8} {incr p} {
 # the head of the dispatcher's longest paths, so its flop is the strongest
 # scan flop; at SDFHx1 its clock-to-output took 108 ps at SS and the routed
 # trial missed setup into job_j0_valid by 7.1 ps.
-foreach term [[port_signal aresetn] getITerms] {
-  if {[$term isOutputSignal]} { set anchor [$term getInst] }
+# The aresetn sample takes the port's signal from the northernmost net of
+# its buffer tree, towards the dispatcher that reads the register, and
+# starts on the AXI slave register nearest to that net's loads, whose
+# clock leaf and scan enable net it then joins. At the port's input
+# buffer, at the south edge, the edit routed the net there, a 39-pin scan
+# enable net and an aclk leaf again across the most crowded spot of the
+# spine, and the touched net's estimate changed the timing of every
+# register behind it, so that the repair rebuffered paths there too (run
+# record Release 1.1.1: PART_EN Power-On Mend, sections Special wires and
+# Third layout).
+proc buffer_tree {net} {
+  set tree [list $net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend tree {*}[buffer_tree [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $tree
 }
+proc load_centre {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set reset_signal {}
+foreach net [buffer_tree [port_signal aresetn]] {
+  lassign [load_centre $net] x y
+  if {$reset_signal eq {} || $y > $reset_y} {
+    set reset_signal $net
+    set reset_x $x
+    set reset_y $y
+  }
+}
+puts "edit: aresetn sample reads [$reset_signal getName], loads centred at [expr {$reset_x / $dbu}] [expr {$reset_y / $dbu}] um"
+set bus_clocks [clock_nets {^(request|u_axi\.)}]
+set anchor {}
+set best_distance 1e30
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[[[$inst findITerm CLK] getNet] getName] ni $bus_clocks} continue
+  lassign [$inst getLocation] fx fy
+  set distance [expr {abs($fx - $reset_x) + abs($fy - $reset_y)}]
+  if {$distance < $best_distance} {
+    set anchor $inst
+    set best_distance $distance
+  }
+}
+puts "edit: aresetn sample starts beside [$anchor getName]"
 set axi_reset [new_flop {axi_reset_n$_DFF_P_} pe_axi_reset_n_n]
-[$axi_reset findITerm D] connect [port_signal aresetn]
+[$axi_reset findITerm D] connect $reset_signal
 for {set p 0} {$p < 8} {incr p} {
   set anchor $credit($p,0)
   set enable_flop($p) [new_flop [format {part_en\[%d\]$_SDFFE_PP1P_} $p] pe_part_en_n_$p SDFHx4_ASAP7_75t_L]
@@ -338,16 +419,6 @@ proc nearest_flop {x y clocks} {
   return $best
 }
 
-proc clock_nets {pattern} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {![regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
-    dict set nets [[[$inst findITerm CLK] getNet] getName] 1
-  }
-  return [dict keys $nets]
-}
-
 set new_set {}
 foreach inst $new_cells {
   if {![$inst isPlaced]} { error "edit: no place for [$inst getName]" }
@@ -363,7 +434,6 @@ for {set p 0} {$p < 8} {incr p} {
   foreach bit {0 1} { dict incr credit_clocks [[[$credit($p,$bit) findITerm CLK] getNet] getName] }
 }
 set core_clocks [lindex [lsort -integer -decreasing -stride 2 -index 1 $credit_clocks] 0]
-set bus_clocks [clock_nets {^(request|u_axi\.)}]
 foreach flop [concat [list $axi_reset] [lmap p {0 1 2 3 4 5 6 7} {set enable_flop($p)}]] {
   lassign [$flop getLocation] x y
   set clocks [expr {$flop eq $axi_reset ? $bus_clocks : $core_clocks}]
@@ -465,15 +535,18 @@ foreach offer [lsort -real -index 3 $offers] {
   dict set placed_in $p [list $port $index]
   dict incr taken $port
 }
-set shortest {}
+# The aresetn sample joins the cheapest link among the shortest chains,
+# so that the chains stay within one flop of each other
+set shortest_length [tcl::mathfunc::min {*}[lmap port $chain_ports {llength $chain_list($port)}]]
+set reset_link {}
 foreach port $chain_ports {
-  set length [llength $chain_list($port)]
-  if {$shortest eq {} || $length < [lindex $shortest 1]} { set shortest [list $port $length] }
+  if {[llength $chain_list($port)] != $shortest_length} continue
+  lassign [best_link $axi_reset $chain_list($port)] index cost
+  if {$reset_link eq {} || $cost < [lindex $reset_link 2]} { set reset_link [list $port $index $cost] }
 }
 set insertions {}
 dict for {p entry} $placed_in { lappend insertions [list $enable_flop($p) {*}$entry] }
-set port [lindex $shortest 0]
-lappend insertions [list $axi_reset $port [lindex [best_link $axi_reset $chain_list($port)] 0]]
+lappend insertions [list $axi_reset {*}[lrange $reset_link 0 1]]
 
 # Stitch ahead of the chain's flop at that index: it takes its scan input
 # from the new flop, which takes the old one
@@ -544,8 +617,43 @@ estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $kept_spef }
 report_edit edit
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -match_cell_footprint
+# The margin allows for the placement estimates of the touched nets. An
+# endpoint whose slack the edit left as it was, on the start database's
+# extraction, and that met setup there gets no new cells: in the second
+# layout the margin rebuffered such paths of the AXI slave at the south
+# edge (from rst_n, 1.2 to 29 ps of slack), whose new nets the router
+# then had to fit into the most crowded spot of the spine. Those
+# endpoints are left out of the first repair, which may add buffers, and
+# a second repair over every endpoint then only swaps Vt and size within
+# the footprint, so that they keep the margin against the router's moves
+# of their neighbours without new nets. An endpoint that failed in the
+# start database is repaired like the edit's.
+set left_alone {}
+if {$pe_repair_scope eq "edit"} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $pe_setup_margin] {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    if {![dict exists $start_slacks $name]} continue
+    set start_slack [dict get $start_slacks $name]
+    if {$start_slack >= 0 && abs([get_property $path_end slack] - $start_slack) < 0.5} { lappend left_alone $pin }
+  }
+  puts "edit: the first setup repair leaves out [llength $left_alone] endpoints that the edit did not change"
+  if {[llength $left_alone]} { set_false_path -setup -to $left_alone }
+}
 repair_timing -setup -setup_margin $pe_setup_margin -skip_last_gasp -skip_buffer_removal -skip_gate_cloning \
   -skip_pin_swap -match_cell_footprint
+if {[llength $left_alone]} {
+  unset_path_exceptions -setup -to $left_alone
+  set worst {}
+  foreach pin $left_alone {
+    set slack [get_property $pin slack_max]
+    if {$worst eq {} || $slack < $worst} { set worst $slack }
+  }
+  puts [format "edit: worst setup slack of the endpoints left alone %.1f ps after the first repair" $worst]
+  repair_timing -setup -setup_margin $pe_setup_margin -skip_buffering -skip_last_gasp -skip_buffer_removal \
+    -skip_gate_cloning -skip_pin_swap -match_cell_footprint
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $pe_setup_margin -max_buffer_percent $hold_buffer_percent \
   -skip_buffer_removal -match_cell_footprint

@@ -49,7 +49,7 @@ def read_def(path):
                     whole = " ".join(lines)
                     cut = whole.find("+ ROUTED")
                     connections = whole if cut < 0 else whole[:cut]
-                    segments = set() if cut < 0 else set(whole[cut + len("+ ROUTED"):].rstrip(" ;").split(" NEW "))
+                    segments = set() if cut < 0 else {segment.strip() for segment in whole[cut + len("+ ROUTED"):].rstrip(" ;").split(" NEW ")}
                     nets[name] = (frozenset(CONNECTION.findall(connections)), segments)
                     name = None
     if not components or not nets:
