@@ -152,6 +152,7 @@ include flow/backend_top.mk
 -include flow/flat.mk
 include flow/handoff.mk
 include flow/part_enable.mk
+include flow/release_1_1_1.mk
 
 # The project's own checks on the final netlists, for what sign-off does not measure
 own-checks: $(PART)/final.odb $(TOP)/final.odb
@@ -181,14 +182,14 @@ flat-part-enable: $(PE)/final.odb $(PART)/final.odb
 	$(MAKE) flat-port-table FLAT_OUT=build/flat/part_enable FLAT_TABLE=build/flat_table/part_enable.csv \
 	  FLAT_TABLE_RUN="$(PE) with $(PART)"
 
-# Every level from a clean checkout to GDS, release 1.1's ECO included: the
-# three sign-off runs, the released runs on the patched bench, flat timing
-# of both tops and the own checks. Each step starts as soon as what it
-# reads stands: the ECO's stages once the released top's final database
-# does, flat timing of a top once its final database does, a top's sign-off
-# once the partition's has passed (its levels check reads that report), and
-# the own checks of a top once its sign-off run (whose report the IR sum
-# reads) has passed. make signoff fails when a step fails.
+# Every level from a clean checkout to GDS, release 1.1.1's top included:
+# the three sign-off runs, the released runs and the power-on runs on the
+# patched bench, flat timing of both tops and the own checks. Each step
+# starts as soon as what it reads stands: flat timing of a top once its
+# final database does, a top's sign-off once the partition's has passed
+# (its levels check reads that report), and the own checks of a top once
+# its sign-off run (whose report the IR sum reads) has passed. make signoff
+# fails when a step fails.
 .PHONY: signoff signoff-runs signoff-checks own-checks
 signoff: signoff-runs signoff-checks
 	@echo "make signoff: every sign-off run, flat-timing run and own check passed"
@@ -209,7 +210,7 @@ space := $(empty) $(empty)
 PASS_TAG := $(if $(strip $(SIGNOFF_ARGS)),.$(subst $(space),_,$(strip $(subst --,,$(SIGNOFF_ARGS)))))
 
 RECORD_STAMPS := $(shell python3 scripts/source_stamps.py --rows $(HASH) runs/signoff.csv \
-  evc_part evc_inter evc_inter_part_enable evc_part_1100 evc_inter_1100 || echo failed)
+  evc_part evc_inter evc_inter_part_enable evc_inter_1_1_1 evc_part_1100 evc_inter_1100 || echo failed)
 ifneq ($(RECORD_STAMPS),)
 $(error content stamps of the record rows could not be written: $(RECORD_STAMPS))
 endif
@@ -227,29 +228,29 @@ PART_SIGNOFF_SOURCES := signoff/evc_part.toml signoff/evc_part.limits.toml desig
 TOP_SIGNOFF_SOURCES := signoff/evc_inter.toml signoff/evc_inter.limits.toml designs/evc_inter.json \
   $(RTL) tb/evc_inter_tb.sv $(CASES) $(MODEL) constraints/evc_inter_func.sdc constraints/evc_inter_shift.sdc \
   flow/evc_inter_config.tcl
-PE_BENCH_SOURCES := signoff/evc_inter_part_enable.toml signoff/evc_inter.limits.toml $(PE_COPY_SOURCES)
-PE_SIGNOFF_SOURCES := $(PE_BENCH_SOURCES) designs/evc_inter_part_enable.json $(MODEL) constraints/evc_inter_func.sdc \
-  constraints/evc_inter_shift.sdc flow/evc_inter_config.tcl flow/evc_inter_part_enable_config.tcl
-PE_RELEASED_SOURCES := $(PE_BENCH_SOURCES) designs/evc_inter_part_enable_released.json
-PE_POWER_ON_SOURCES := $(PE_BENCH_SOURCES) $(PE_POWER_ON)
+MEND_BENCH_SOURCES := signoff/evc_inter_1_1_1.toml signoff/evc_inter.limits.toml $(PE_COPY_SOURCES)
+MEND_SIGNOFF_SOURCES := $(MEND_BENCH_SOURCES) designs/evc_inter_part_enable.json $(MODEL) constraints/evc_inter_func.sdc \
+  constraints/evc_inter_shift.sdc flow/evc_inter_config.tcl flow/evc_inter_1_1_1_config.tcl
+MEND_RELEASED_SOURCES := $(MEND_BENCH_SOURCES) designs/evc_inter_part_enable_released.json
+MEND_POWER_ON_SOURCES := $(MEND_BENCH_SOURCES) $(PE_POWER_ON)
 FLAT_SOURCES := scripts/flat_timing.tcl scripts/flat_port_table.tcl flow/flat.mk flow/asap7.tcl \
   constraints/evc_inter_func.sdc constraints/evc_inter_shift.sdc signoff/evc_part.toml signoff/evc_part.limits.toml
 OWN_CHECK_SOURCES := $(filter scripts/check_% rtl/% tb/% tests/%,$(RELEASE_SOURCES)) $(FLOW_COMMON) \
   flow/evc_part_config.tcl flow/evc_inter_config.tcl constraints/evc_part_func.sdc constraints/evc_inter_func.sdc
-OWN_CHECK_PE_SOURCES := $(OWN_CHECK_SOURCES) $(PE_PATCHES) flow/evc_inter_part_enable_config.tcl
+OWN_CHECK_MEND_SOURCES := $(OWN_CHECK_SOURCES) $(PE_PATCHES) flow/evc_inter_1_1_1_config.tcl
 
 # Databases and reports of each step
 PART_SIGNOFF_READS := $(PART)/synth.v $(PART)/final.odb $(PART)/final.gds
 TOP_SIGNOFF_READS := $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds $(TOP)/reports/final_clock.txt \
   $(PART_VIEWS) $(PART)/final.gds build/signoff/evc_part/report.json
-PE_SIGNOFF_READS := $(PE)/synth.v $(PE)/final.odb $(PE)/final.gds $(TOP)/final.odb $(PART_VIEWS) \
-  $(PART)/final.gds build/signoff/evc_part/report.json
+MEND_SIGNOFF_READS := $(MEND)/synth.v $(MEND)/final.odb $(MEND)/final.gds $(MEND)/reports/final_clock.txt \
+  $(TOP)/floorplan.odb $(PART_VIEWS) $(PART)/final.gds build/signoff/evc_part/report.json
 FLAT_RELEASE_READS := $(TOP)/final.v $(TOP)/final.spef $(PART)/final.v $(PART)/final.spef
-FLAT_PE_READS := $(PE)/final.v $(PE)/final.spef $(PART)/final.v $(PART)/final.spef
+FLAT_MEND_READS := $(MEND)/final.v $(MEND)/final.spef $(PART)/final.v $(PART)/final.spef
 OWN_CHECK_READS := $(foreach level,$(PART) $(TOP),$(level)/synth.v $(level)/final.v $(level)/place.odb \
   $(level)/final.odb $(level)/reports/scan_chains.txt) build/signoff/evc_part/report.json build/signoff/evc_inter/report.json
-OWN_CHECK_PE_READS := $(PE)/synth.v $(PE)/final.v $(PE)/final.odb $(PE)/reports/scan_chains.txt $(PART)/final.v \
-  $(PART)/reports/scan_chains.txt build/signoff/evc_part/report.json build/signoff/evc_inter_part_enable/report.json
+OWN_CHECK_MEND_READS := $(MEND)/synth.v $(MEND)/final.v $(MEND)/place.odb $(MEND)/final.odb $(MEND)/reports/scan_chains.txt \
+  $(PART)/final.v $(PART)/reports/scan_chains.txt build/signoff/evc_part/report.json build/signoff/evc_inter_1_1_1/report.json
 
 # $(call passed,TARGET,INPUTS): run TARGET in make unless the stamp lists
 # exactly the content of INPUTS already, then stamp it. make -n prints
@@ -261,10 +262,10 @@ define passed
 @mv $@.reads $@
 endef
 
-signoff-runs: $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/top-signoff$(PASS_TAG) $(PASSED)/pe-signoff$(PASS_TAG) \
-  $(PASSED)/pe-bench-released $(PASSED)/pe-power-on
+signoff-runs: $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/top-signoff$(PASS_TAG) $(PASSED)/mend-signoff$(PASS_TAG) \
+  $(PASSED)/mend-bench-released $(PASSED)/mend-power-on
 
-signoff-checks: $(PASSED)/flat-release $(PASSED)/flat-part-enable $(PASSED)/own-checks $(PASSED)/own-checks-pe
+signoff-checks: $(PASSED)/flat-release $(PASSED)/flat-1-1-1 $(PASSED)/own-checks $(PASSED)/own-checks-1-1-1
 
 $(PASSED)/part-signoff$(PASS_TAG): $(PART_SIGNOFF_READS) $(call src,$(PART_SIGNOFF_SOURCES)) $(HASH)/record/evc_part
 	$(call passed,part-signoff,$(PART_SIGNOFF_SOURCES) record/evc_part $(PART_SIGNOFF_READS))
@@ -273,42 +274,43 @@ $(PASSED)/top-signoff$(PASS_TAG): $(filter-out build/signoff/%,$(TOP_SIGNOFF_REA
     $(call src,$(TOP_SIGNOFF_SOURCES)) $(HASH)/record/evc_inter
 	$(call passed,top-signoff,$(TOP_SIGNOFF_SOURCES) record/evc_inter $(TOP_SIGNOFF_READS))
 
-$(PASSED)/pe-signoff$(PASS_TAG): $(filter-out build/signoff/%,$(PE_SIGNOFF_READS)) $(PE_COPY)/applied \
-    $(PASSED)/part-signoff$(PASS_TAG) $(call src,$(PE_SIGNOFF_SOURCES)) $(HASH)/record/evc_inter_part_enable
-	$(call passed,pe-signoff,$(PE_SIGNOFF_SOURCES) record/evc_inter_part_enable $(PE_SIGNOFF_READS))
+$(PASSED)/mend-signoff$(PASS_TAG): $(filter-out build/signoff/%,$(MEND_SIGNOFF_READS)) $(PE_COPY)/applied \
+    $(PASSED)/part-signoff$(PASS_TAG) $(call src,$(MEND_SIGNOFF_SOURCES)) $(HASH)/record/evc_inter_1_1_1
+	$(call passed,mend-signoff,$(MEND_SIGNOFF_SOURCES) record/evc_inter_1_1_1 $(MEND_SIGNOFF_READS))
 
-$(PASSED)/pe-bench-released: $(PE_COPY)/applied $(call src,$(PE_RELEASED_SOURCES))
-	$(call passed,pe-bench-released,$(PE_RELEASED_SOURCES))
+$(PASSED)/mend-bench-released: $(PE_COPY)/applied $(call src,$(MEND_RELEASED_SOURCES))
+	$(call passed,mend-bench-released,$(MEND_RELEASED_SOURCES))
 
-$(PASSED)/pe-power-on: $(PE_COPY)/applied $(PE)/synth.v $(PE)/final.odb $(call src,$(PE_POWER_ON_SOURCES))
-	$(call passed,pe-power-on,$(PE_POWER_ON_SOURCES) $(PE)/synth.v $(PE)/final.odb)
+$(PASSED)/mend-power-on: $(PE_COPY)/applied $(MEND)/synth.v $(MEND)/final.odb $(call src,$(MEND_POWER_ON_SOURCES))
+	$(call passed,mend-power-on,$(MEND_POWER_ON_SOURCES) $(MEND)/synth.v $(MEND)/final.odb)
 
 $(PASSED)/flat-release: $(TOP)/final.odb $(PART)/final.odb $(call src,$(FLAT_SOURCES))
 	$(call passed,flat-release,$(FLAT_SOURCES) $(FLAT_RELEASE_READS))
 
-$(PASSED)/flat-part-enable: $(PE)/final.odb $(PART)/final.odb $(call src,$(FLAT_SOURCES))
-	$(call passed,flat-part-enable,$(FLAT_SOURCES) $(FLAT_PE_READS))
+$(PASSED)/flat-1-1-1: $(MEND)/final.odb $(PART)/final.odb $(call src,$(FLAT_SOURCES))
+	$(call passed,flat-1-1-1,$(FLAT_SOURCES) $(FLAT_MEND_READS))
 
 $(PASSED)/own-checks: $(foreach level,$(PART) $(TOP),$(level)/synth.v $(level)/place.odb $(level)/final.odb) \
     $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/top-signoff$(PASS_TAG) $(call src,$(OWN_CHECK_SOURCES))
 	$(call passed,own-checks,$(OWN_CHECK_SOURCES) $(OWN_CHECK_READS))
 
-$(PASSED)/own-checks-pe: $(PE)/synth.v $(PE)/final.odb $(PART)/final.odb $(PE_COPY)/applied \
-    $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/pe-signoff$(PASS_TAG) $(call src,$(OWN_CHECK_PE_SOURCES)) \
+$(PASSED)/own-checks-1-1-1: $(MEND)/synth.v $(MEND)/place.odb $(MEND)/final.odb $(PART)/final.odb $(PE_COPY)/applied \
+    $(PASSED)/part-signoff$(PASS_TAG) $(PASSED)/mend-signoff$(PASS_TAG) $(call src,$(OWN_CHECK_MEND_SOURCES)) \
     | $(PASSED)/own-checks
-	$(call passed,own-checks-pe OWN_CHECKS_ALONE=1,$(OWN_CHECK_PE_SOURCES) $(OWN_CHECK_PE_READS))
+	$(call passed,own-checks-1-1-1 OWN_CHECKS_ALONE=1,$(OWN_CHECK_MEND_SOURCES) $(OWN_CHECK_MEND_READS))
 
 # Both sets of own checks write to the same folders, one after the other
 ifndef OWN_CHECKS_ALONE
-own-checks-pe: | own-checks
+own-checks-1-1-1: | own-checks
 endif
 
-# In the whole build the ECO's route and sign-off wait for the top's
-# sign-off run. The route takes about 28 GB and a top's sign-off run up to
-# 25 GB, so under -j2 the pair would not fit in 47 GB. If the top's run
-# fails, make -k leaves the ECO's route and sign-off undone.
+# In the whole build release 1.1.1's route and sign-off wait for release
+# 1.0's top sign-off run. A top's route takes about 28 GB and its sign-off
+# run up to 25 GB, so under -j2 the pair would not fit in 47 GB. If the
+# release 1.0 top's run fails, make -k leaves release 1.1.1's route and
+# sign-off undone.
 ifneq ($(filter signoff signoff-runs,$(MAKECMDGOALS)),)
-$(PE)/edit.odb $(PASSED)/pe-signoff$(PASS_TAG): | $(PASSED)/top-signoff$(PASS_TAG)
+$(MEND)/route.odb $(PASSED)/mend-signoff$(PASS_TAG): | $(PASSED)/top-signoff$(PASS_TAG)
 endif
 
 # The 1100 MHz grade, after the release rules whose lists it reads

@@ -331,7 +331,7 @@ endif
 # in 47 GB together. make signoff-1100 builds the release partition only
 # for the release top's floorplan, which the grade's top route then follows.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-$(GTOP)/route.odb: | $(PASSED)/top-signoff$(PASS_TAG) $(PASSED)/pe-signoff$(PASS_TAG)
+$(GTOP)/route.odb: | $(PASSED)/top-signoff$(PASS_TAG) $(PASSED)/mend-signoff$(PASS_TAG)
 $(TOP)/route.odb: | $(GPART)/eco.odb
 else ifneq ($(filter signoff-1100,$(MAKECMDGOALS)),)
 $(GTOP)/route.odb: | $(TOP)/floorplan.odb

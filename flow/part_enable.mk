@@ -170,7 +170,3 @@ handoff-part-enable: $(PE)/final.gds $(PE)/final.odb
 	@ln -sfn ../evc_part $(PE_BUILD)/evc_part
 	@ln -sfn ../evc_inter_part_enable $(PE_BUILD)/evc_inter
 	$(MAKE) handoff BUILD=$(PE_BUILD) HANDOFF_OUT=$(PE_HANDOFF) HANDOFF_RUN="$(HANDOFF_RUN_PE)"
-
-ifeq ($(BUILD),build)
-handoff: handoff-part-enable
-endif

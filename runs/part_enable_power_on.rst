@@ -506,10 +506,122 @@ router would only join the new pins to them, stopped after the first
 router iteration on DRT-0206 (checkConnectivity) at 00:31 UTC on 29
 December: the router does not complete a partly routed net.
 
-The next step, not tried: an edit that takes the sample register's scan
-enable and clock from nets outside the crowded spot, so that the 39-pin
-scan-enable net keeps its wire, and a look at whether the setup repair's
-rebuffers in the spot are needed.
+The next step, an edit that takes the sample register's scan enable and
+clock from nets outside the crowded spot and leaves the setup repair's
+rebuffers out of it, is the third layout (next section).
+
+Third layout
+------------
+
+The south-edge spot is crowded by what the second layout's edit changed
+there. Its ``aresetn`` sample register sat at the port's input buffer (x
+220 um), 14 um east of the AXI slave register whose clock leaf and 39-pin
+scan-enable net it joined, and took its data from the net between the
+port's hold buffer and input buffer. Its setup repair put three
+rebuffers on AXI slave paths from ``rst_n`` that met timing in the start
+database (1.2 to 29 ps of slack) but lay under the repair's 25 ps margin.
+Counted by the centre of each net's moved segments
+(``scripts/def_net_changes.py`` on the start DEF and the final DEF, with a
+scratch tally by 20 um tiles), 460 of the second layout's 658 moved start
+nets lie in x 160 to 220 um, y 0 to 40 um, where the edit placed 3 cells,
+and 135 beside the dispatcher (x 160 to 240 um, y 180 to 280 um), where it
+placed most of its 326.
+
+``scripts/def_net_changes.py`` compared route segments with their leading
+spaces, so a wire whose segments only came in another order counted as
+moved. It now strips them; the second layout's count falls from 667 to
+658 moved nets, 1,110 changed nets in all, which equals the sign-off's
+count.
+
+The edit now changes two things (commit 8fed988):
+
+- The ``aresetn`` sample reads the northern net of the port's buffer tree
+  (``net21862``, 19 loads centred at x 207 um, y 44 um), which carries
+  ``aresetn`` through buffers only, and starts beside the AXI slave
+  register nearest to that net's loads (``axi_rdata[24]``), whose leaf
+  (``clknet_4_8__leaf_aclk``) and scan enable it joins. It joins the
+  cheapest link among the shortest chains (``u_axi.aw_address_q[3]`` of
+  ``scan_in[32]``). ``port_signal`` now also follows hold buffers.
+- The first setup repair leaves out the endpoints that met setup in the
+  start database and whose slack the edit did not change (within 0.5 ps
+  on the start extraction; 23 endpoints). A second repair over every
+  endpoint then swaps only Vt and size within the footprint and adds no
+  cell. The margin stays at 25 ps.
+
+The trials were run by hand, each in a scratch folder with the commands
+of ``make pe-route`` (the edit, then the detailed route with no held
+wires, at 12 threads), and counted on the routed database's DEF:
+
+.. list-table:: Edits routed with every other wire free (ps, flow report of the routed database)
+   :header-rows: 1
+
+   * - edit
+     - moved start nets (in the spot)
+     - changed nets in all
+     - setup
+     - hold
+   * - second layout (413f172)
+     - 658 (460)
+     - 1,110
+     - +1.3
+     - +4.8
+   * - sample register beside the AXI register nearest to the input
+       buffer (``axi_arready``), data after the input buffer, first repair
+       leaving out unchanged endpoints, no second repair
+     - 972 (773)
+     - 1,426
+     - -4.5 at ``request_address[8]``
+     - +6.6
+   * - as committed (8fed988)
+     - 519 (333)
+     - 971
+     - +2.8
+     - +6.9
+
+In the first trial the register landed 8 um from its neighbour, still in
+the spot, and its data net's placement estimate changed every path behind
+the ``aresetn`` tree, so the repair still rebuffered three AXI nets there.
+``request_address[8]``, left out of its repair at +3.2 ps, read -4.5 ps
+once routed, because the router moved its neighbours; hence the second
+repair, which keeps such endpoints at the margin without new nets. Two
+further trials that started beside it (the committed register with the
+second layout's repair, and the second layout's register with the new
+repair) were stopped in their routes, since three routes at 5 threads
+held 45 of the 47 GB of memory, so what each change gains alone is not
+known.
+
+With the committed edit, 2 added cells lie in the spot, and the start
+nets that it still routes there are the ones that the ``PART_EN`` decode
+and read-back read: the outputs of ``request``, ``acknowledge``,
+``request_write`` and ``request_address`` bits 2 and 4 to 7, which sit at
+y 3 to 8 um while the decode sits beside ``acknowledge_error`` at y 42 um
+with the other address bits and the loads that those nets had already.
+333 moved nets remain in the spot.
+
+The special-wire route of the committed edit (``make PE_HOLD_WIRES=special``,
+7 threads) made 40,767 nets special and routed 563. Its first try ended
+with 176 violations after 24 iterations, 87 of them in x 200 to 220 um, y 0
+to 20 um at the 15th. The make loop's halo of 1 um then freed 2,839 held
+nets, and it was stopped there, since about half of the freed nets moved
+in the earlier tries. The same try from a scratch copy, freeing only the
+65 held nets named in violations, read 133 violations after 16
+iterations of its second try and was stopped, as in the second layout's
+tries.
+
+The layout that ``make`` builds from the committed scripts is the
+committed edit with the default route: the scratch folder's edit and
+route databases were copied into ``build/evc_inter_part_enable`` and
+``make -o build/evc_inter/final.odb -o build/evc_part/eco.odb -o
+build/evc_inter_part_enable/edit_repair.odb -o
+build/evc_inter_part_enable/edit.odb PE_THREADS=8 pe-gds`` ran the finish
+and GDS stages (05:46 to 05:49 UTC). ``make PE_THREADS=12 pe-route`` runs
+the same route as the scratch folder's.
+
+Its sign-off with ``--record``, its flat timing and its own checks were
+started, and the machine was replaced before their reports were read, so
+none of them is known. Its picture is
+``runs/img/evc_inter_part_enable_1_1_1_third_spine.png``. At 971 changed
+nets the third layout would still fail ``goals`` (at most 850).
 
 Own checks on the second layout
 -------------------------------

@@ -19,13 +19,6 @@ step() {
   fi
 }
 
-# The released runs on the patched copy, which have a design file of their own
-released_bench() {
-  make pe-copy &&
-    signoff run signoff/evc_inter_part_enable.toml -D design=designs/evc_inter_part_enable_released.json \
-      --only lock,design,bench --out build/signoff/ci_part_enable_released_bench
-}
-
 # The grade's steps run beside the releases' in a lane of their own, on
 # about half the machine; its fill-latency check writes where the release's
 # does, so the release's runs first
@@ -46,10 +39,11 @@ step coverage make ci-coverage
 step place_and_early make ci-early THREADS="$threads"
 step vt_mix_part tclsh scripts/check_vt_mix.tcl build/evc_part/synth.v
 step vt_mix_top tclsh scripts/check_vt_mix.tcl build/evc_inter/synth.v
-step part_enable_synth make pe-synth
-step part_enable_bench make pe-bench
-step part_enable_released_bench released_bench
-step part_enable_power_on_bench make pe-bench-power-on
+step release_1_1_1_synth make mend-synth
+step release_1_1_1_early make ci-early-1-1-1
+step release_1_1_1_bench make mend-bench
+step release_1_1_1_released_bench make mend-bench-released
+step release_1_1_1_power_on_bench make mend-bench-power-on
 step ir_sum_self_test python3 scripts/check_ir_sum.py --selftest
 step grade_1100 grade_lane
 
