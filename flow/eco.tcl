@@ -88,8 +88,11 @@ if {$step eq "extract"} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}$setup_args
   report_eco design
 
+  # Hold repair keeps setup above the setup repair's margin unless the
+  # level sets its own (eco_hold_setup_margin)
+  if {![info exists eco_hold_setup_margin]} { set eco_hold_setup_margin $eco_setup_margin }
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin \
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin \
     -max_buffer_percent $hold_buffer_percent
 
   # Scan shift: the chains' hold paths are timed only with scan_en free. Setup

@@ -559,6 +559,36 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - 37 (router)
      - not read
      - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO, trial edit with the sample register beside ``axi_arready`` (routed database, scratch)
+     - ``evc_inter_part_enable``
+     - detailed route; 1,426 nets changed (972 untouched start nets moved), no sign-off
+     - -4.5 (extracted)
+     - not read
+     - +6.6
+     - not read
+     - not read
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO, third layout (edit of 8fed988, final database)
+     - ``evc_inter_part_enable``
+     - GDS; 971 nets changed (519 untouched start nets moved); sign-off, flat timing and own checks lost with the machine
+     - +2.8 (extracted)
+     - 0
+     - +6.9
+     - not read
+     - not read
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 ECO, third layout's edit with special held wires (routed database)
+     - ``evc_inter_part_enable``
+     - stopped in the second try at 133 violations
+     - not read
+     - not read
+     - not read
+     - not read
+     - 133 (router)
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%
