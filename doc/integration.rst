@@ -533,9 +533,36 @@ For the SoC, release 1.1 differs from release 1.0 in these points:
   partitions' chains are unchanged. The chain order is in
   ``scan/evc_inter_chains.txt`` of the hand-off.
 
-``make handoff`` writes the ECO top's views into ``build/handoff_part_enable``
-with the released partition's, in the same set and with the same read-backs
-as above. The figures of release 1.1 are in run *Release 1.1: Clean Build*.
+``make handoff-part-enable`` writes the ECO top's views into
+``build/handoff_part_enable`` with the released partition's, in the same set
+and with the same read-backs as above. The figures of release 1.1 are in run
+*Release 1.1: Clean Build*.
+
+Release 1.1.1
+=============
+
+Release 1.1.1 corrects the power-on rule of ``PART_EN``: a register that
+powers up at 0 becomes 0xFF at the next ``clk`` edge, so a power-on with the
+resets apart always leaves at least one partition enabled. Its top is laid
+out anew from the patched RTL with release 1.0's top flow, around the
+released partition, instead of being edited from release 1.0's database.
+For the SoC it differs from release 1.1 in these points:
+
+* The outline, the ports, their pin shapes and their order stay those of
+  release 1.0, which the ``[frozen]`` table of its sign-off configuration
+  checks against release 1.0's top floorplan. The keep-out, the partitions'
+  places and the bump sites are unchanged. The cells inside the spine are
+  placed anew.
+* The four top-level scan chains are stitched by location again: 1,310,
+  1,311, 1,310 and 1,311 stages. The chain order is in
+  ``scan/evc_inter_chains.txt`` of its hand-off.
+* Clock insertion delays, drop and power come from its own layout, so the
+  measured figures under `Clocks`_ and `Power`_ do not apply to it.
+
+``make handoff-1-1-1``, which ``make handoff`` also runs, writes its views
+into ``build/handoff_1_1_1`` with the released partition's, in the same set
+and with the same read-backs as above. No layout of release 1.1.1 has passed
+sign-off yet.
 
 Release 1.2
 ===========

@@ -121,8 +121,8 @@ returned both credits, ``STATUS.idle`` must rise, a ``PIC_SIZE`` write must
 be taken, ``ET_COUNT`` must count only the real pulses, and the partition,
 enabled again alone, must take exactly its two credits' worth of jobs. The
 self-test removes the ``stat_busy`` mask in a copy and must see the
-``quiet_busy`` run fail. The ECO's own checks run it with ``make
-own-checks-pe``.
+``quiet_busy`` run fail. Release 1.1.1's own checks run it with ``make
+own-checks-1-1-1``.
 
 Resets
 ======

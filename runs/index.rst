@@ -589,6 +589,26 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - 133 (router)
      - not read
      - *Release 1.1.1: PART_EN Power-On Mend*
+   * - partition rebuilt at 8 threads on the machine of 30 December (sign-off with ``--release``)
+     - ``evc_part``
+     - GDS and views; SIGNOFF PASS, 29 checks, ``record`` 15 of 15
+     - +26.8 (sign-off)
+     - 0
+     - +8.9 (sign-off)
+     - not read
+     - pass
+     - 8,184.8 (sign-off)
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 top laid out anew, built at b60fda0 (global route)
+     - ``evc_inter_1_1_1``
+     - global route; detailed route started
+     - +13.1
+     - 0
+     - +5.0
+     - not read
+     - not run
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
 
 Figures of the sign-off run of the first partition layout, from its report:
 power 76.4 mW at TT on the workload run (SRAMs 50.7 mW), static drop 0.83%

@@ -623,6 +623,94 @@ none of them is known. Its picture is
 ``runs/img/evc_inter_part_enable_1_1_1_third_spine.png``. At 971 changed
 nets the third layout would still fail ``goals`` (at most 850).
 
+Fourth layout: the top laid out anew
+------------------------------------
+
+No edit of the three layouts met the ECO's bound of 850 changed nets, and
+the machine that held their databases was replaced on 29 December, so every
+level had to be built again in any case. Release 1.1.1's top is therefore
+laid out anew from the patched copy, the other repair that the ECO's
+configuration leaves open (commits 3996063 and b60fda0):
+
+- A new level, ``evc_inter_1_1_1`` (``flow/release_1_1_1.mk``), runs
+  release 1.0's top flow on the synthesis of the patched copy (the copy
+  that the ECO's ``equiv`` and benches use) around the released partition.
+- Its settings (``flow/evc_inter_1_1_1_config.tcl``) are release 1.0's
+  top settings but for the two ECO rounds, which repair setup to 20 ps
+  instead of 5 ps, because the rebuilt release 1.0 top lost 16.3 ps between
+  its second round's estimate (+5.6 ps) and its route (-10.7 ps). Hold
+  repair keeps its own guard of 5 ps on setup (``eco_hold_setup_margin``,
+  which defaults to the setup margin, so release 1.0's rounds are
+  unchanged).
+- Its sign-off configuration (``signoff/evc_inter_1_1_1.toml``) includes
+  the locked top limits unchanged and has no ECO goals. Its ``[frozen]``
+  table holds the ports, pins, pin order and outline to release 1.0's top
+  floorplan database, so the block still drops into the SoC floorplan.
+- ``make signoff``, CI's bench, early and power-on steps and ``make
+  handoff`` use this level. The ECO's scripts stay in the tree (``make
+  pe-gds`` and the sign-off ``make pe-signoff``), outside them.
+
+The released runs, release 1.1's runs and the power-on runs pass on the
+patched copy under the new configuration (``make mend-bench-released
+mend-bench mend-bench-power-on``: 16, 16 and 7 bench items), and its early
+run on the synthesis passes (``make ci-early-1-1-1``: 4 checks).
+
+The partition was rebuilt first. Its clock tree, global route and detailed
+route ran at 4 threads at first, because ``THREADS=4`` on the make command
+line overrides the back end's own 8. The clock tree and global route were
+kept, since their reports equal the record (49,854 cells at +7.3/+4.8 ps
+and 53,517 cells at +11.3/+5.6 ps). The route was stopped after 1 hour 44
+minutes in its second optimization iteration and started again at 8
+threads. From there this machine repeats run *Partition Fifth Layout*:
+the routed database reads +24.4 ps setup and +1.6 ps hold with 2 slew pins
+and 57,422 cells, the ECO repair +24.4 ps and +8.0 ps with 57,467 cells,
+and the ECO round's routed database +26.8 ps and +8.9 ps with 53,562 cells
+at the finish stage, as recorded. The route took 63 minutes and the ECO
+round's route 65 (00:17 to 04:22 UTC on 30 December for the whole
+partition, with the stopped route).
+
+The partition's sign-off with ``--release`` (``make part-signoff
+SIGNOFF_ARGS=--release BACKEND_THREADS=3``) gives **SIGNOFF PASS** with 29
+checks passing and ``record`` 15 of 15: setup +26.8 ps, hold +8.9 ps,
+77.3 mW, the release's figures.
+
+The new top was then built at b60fda0 by ``make mend-gds mend-final`` (12
+threads from its clock tree on, started at 04:22 UTC), and release 1.0's top floorplan by ``make
+top-floorplan`` for the ``[frozen]`` start. Release 1.0's rebuilt top on
+the machine before is given for comparison:
+
+.. list-table:: The new top by stage (ps; setup at SS, hold at FF, the flow's own reports)
+   :header-rows: 1
+
+   * - stage
+     - release 1.1.1 top
+     - release 1.0 top
+     - release 1.0 top, rebuilt before
+   * - placement
+     - +1.4, +0.4, 32,715 cells
+     - +6.5, +0.4, 32,632 cells
+     - +7.0, +0.8, 32,594 cells
+   * - clock tree
+     - +2.3, +5.0, 37,939 cells
+     - +7.5, +5.0, 37,531 cells
+     - -9.8, -25.4, 37,914 cells
+   * - global route
+     - +13.1, +5.0, 38,822 cells
+     - +2.2, +9.5, 38,331 cells
+     - -71.9, -10.8, 38,919 cells
+
+After placement the worst endpoints are the expander's window bounds
+(``u_expand.u_window.chroma_range_y_q[6]``, 28 levels from
+``bound_list``); after global route the expander's vector registers
+(``u_expand.u_vector.other_q[0][34]``, 23 levels). The chains are stitched
+at 1,310, 1,311, 1,310 and 1,311 stages. Stage lines are in
+``runs/excerpts/release_1_1_1_new_top.txt``.
+
+The detailed route started at 05:00 UTC on 30 December. The two ECO
+rounds, the finish, the sign-off with ``--record`` and then ``--release``,
+flat timing, the own checks, the power-on runs on the netlists and the
+hand-off have not run on this layout.
+
 Own checks on the second layout
 -------------------------------
 
@@ -653,8 +741,12 @@ release 1.0 top's sign-off report, which was not run on this machine):
 What is open
 ------------
 
-- ``goals`` fails on ``nets_rerouted`` (1,110, at most 850), so release
-  1.1.1 has no SIGNOFF PASS and its ``--release`` run did not take place.
+- The new top (section Fourth layout) has reached its detailed route. Its
+  ECO rounds, sign-off, flat timing, own checks, power-on runs on the
+  netlists, hand-off and a clean-clone build remain, so release 1.1.1 is
+  not signed off.
+- The ECO's ``goals`` fails on ``nets_rerouted`` (1,110 for the second
+  layout, at most 850; 971 for the third, not signed off).
   Holding the other wires moved as many (666, section Held wires), and
   holding them as special wires either left violations in one crowded spot
   at the south edge or, with that spot freed, moved 1,030 nets (section

@@ -17,21 +17,31 @@ The top's final layout (run *Top Level: Fourth Layout*) with its eight partition
 signed off, without a git tag. Release 1.1 stops dispatching after a
 power-on in which `rst_n` and `aresetn` are never low together, when
 `PART_EN` powers up at 0. Release 1.1.1 mends this in the partition-enable
-patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Its ECO is
-laid out on release 1.0 as rebuilt on the current machine, which differs
-from the released databases (run *Release 1.1.1: PART_EN Power-On Mend*,
-second layout built at 413f172). Flat timing passes in all eight contexts,
-its power-on runs pass on its netlists, and its own checks and hand-off
-read-backs pass. Its sign-off with `--record` passes 29 checks and fails
-`goals`: the detailed route rerouted 1,110 nets against the ECO's bound of
-850, so release 1.1.1 is not signed off. Routes of the same edit that held
-every other wire, typed FIXED (`make PE_HOLD_WIRES=fixed`) or as special
-wires (`make PE_HOLD_WIRES=special`), both off by default, changed as many
-nets or more, or left violations, and were not signed off. The
-1100 MHz grade (release 1.2) is not
-released. Its partition passes sign-off with `--record` (run *Grade Third
-Pass*, built at 8b5adeb). Its top, built on that partition at 74b9912,
-fails sign-off on setup and port-register skew.
+patch: `PART_EN` at 0 is set to 0xFF at the next `clk` edge. Release 1.1.1
+is not signed off, so release 1.1 (commit 132c260) still hangs after a
+power-on with the resets apart when `PART_EN` powers up at 0.
+
+Release 1.1.1 as an ECO on release 1.0's top could not keep within the ECO's
+bound of 850 rerouted nets (second layout, built at 413f172: 1,110; third
+layout, built at 8fed988: 971). Its top is therefore laid out anew from the
+patched copy, around the released partition, as level `evc_inter_1_1_1` (run
+*Release 1.1.1: PART_EN Power-On Mend*, section Fourth layout). That layout
+has not finished: its partition, rebuilt on the current machine, repeats
+release 1.0's record and passes sign-off with `--release`, and the top
+reached its detailed route at setup +13.1 ps and hold +5.0 ps after global
+route (flow report, built at b60fda0). The last layout of the mend whose
+checks ran is the ECO's second layout, built at 413f172: flat timing passed
+in all eight contexts, the power-on runs passed on its netlists, its own
+checks and hand-off read-backs passed, and its sign-off with `--record`
+failed `goals` alone. The ECO's scripts, the held-wire and special-wire
+routes among them (`make PE_HOLD_WIRES=fixed` or `special`), stay in the
+tree outside `make signoff`, CI and the hand-off, and run as they did at
+8fed988 (`make pe-gds`, `make pe-signoff`).
+
+The 1100 MHz grade (release 1.2) is not released. Its partition passes
+sign-off with `--record` (run *Grade Third Pass*, built at 8b5adeb). Its
+top, built on that partition at 74b9912, fails sign-off on setup and
+port-register skew.
 
 ## Targets and results
 
@@ -84,39 +94,24 @@ Closed:
   release stage stale (run *Release 1.1: Clean Build*).
 
 Open:
-- Release 1.1.1 (the `PART_EN` mend) is not released. Its sign-off fails
-  `goals` on `nets_rerouted` (1,110, at most 850): the detailed router
-  moved 667 untouched start nets beside the new cells, where release 1.1
-  moved 356 on the released top. A route that types every other wire
-  FIXED, and frees held nets only around the violations left, moved 666
-  (five tries, partly by hand, so no single `make` run repeats it): the
-  router moved about half of the 1,292 nets freed around one crowded spot at
-  the south edge. A route that holds them as special wires, which the
-  router never moves, left 231 violations in that spot when only the nets
-  in violations were freed, and 37 with 1,030 nets moved when the spot was
-  freed (run record, section Special wires). The spot is crowded by the
-  edit itself: the `aresetn` sample register takes its scan enable and
-  clock from the nearest AXI slave register, so a 39-pin scan-enable net
-  and an `aclk` leaf are routed again across it. An edit that avoids this
-  was not tried. Its ECO top was built on the rebuilt release 1.0 top
-  (below), not on the released database, and no clean-clone build of it has
-  run. The edit now adds delay cells where a partition output launches a
-  top hold path with less than 15 ps on the partition's FF view, because
-  that view read `buf_free` of `u_part_4` 8.0 ps later than flat timing,
-  which failed by 1.7 ps in the first layout. Why the view differs was not
-  traced; the view does not change when the partition's hold uncertainty or
-  its timing derates are left out (run record, section What is open). Release 1.1 as signed off was built by `make` at commit 132c260.
-- Release 1.0 does not rebuild byte for byte on the current machine. The
-  partition matches its record through global route and then differs a
-  little (sign-off with `--release` passes: setup +27.6 ps, hold +7.0 ps,
-  against +26.8 ps and +8.9 ps). The top, placed on the changed partition
-  views, reads -81.9 ps setup once routed, and its first ECO round stopped
-  on GRT-0703 when setup repair removed a buffer. The top's ECO rounds now
-  keep every buffer (`ECO_KEEP_BUFFERS`). After both rounds the rebuilt
-  top misses setup by 10.7 ps at one endpoint (`u_expand.small16_q`, flow
-  report; release 1.0 ended at +7.6 ps), with hold at +2.9 ps (run
-  *Release 1.1.1: PART_EN Power-On Mend*). Why the partition differs was
-  not traced.
+- Release 1.1.1 (the `PART_EN` mend) is not released. Its new top layout
+  (`evc_inter_1_1_1`) still needs its layout finished, its sign-off with
+  `--release`, flat timing in all eight contexts, its own checks, the
+  power-on runs on its netlists, its hand-off read-backs and one
+  clean-clone build. Its ECO layouts failed `goals` on `nets_rerouted`
+  because the detailed router moved the wires of 519 to 667 untouched start
+  nets beside the new cells, most of them in one crowded spot at the south
+  edge, where release 1.1 moved 356 on the released top. Routes that held
+  every other wire, typed FIXED or as special wires, changed as many nets
+  or left violations (run record, sections Held wires, Special wires and
+  Third layout). Those ECOs were built on release 1.0 as rebuilt on the
+  machine of 27 to 29 December, not on the released database.
+- Release 1.0's rebuild. On the machine of 30 December the partition,
+  routed at 8 threads, repeats its record through its finish stage (setup
+  +26.8 ps, hold +8.9 ps, 53,562 cells). On the machine before, it parted
+  from its record after global route and the rebuilt top missed setup by
+  10.7 ps at `u_expand.small16_q`; why was not traced. The release 1.0 top
+  has not been rebuilt on the current machine.
 - Release 1.1's thin margins: hold +4.8 ps at FF on the ECO's own `aresetn`
   sample register, 807 nets rerouted against the bound of 850, and clock-pin
   slew 59.7 ps at TT against 60 ps.
@@ -174,23 +169,27 @@ The test command, which CI runs through `.ci/run`:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the patched copy's synthesis and its bench in its
 three design files (release 1.1's runs, the released runs, the power-on
-runs), the partition through global placement with the
-floorplan check, the early sign-off runs, and the model, Vt-mix,
-fill-latency and IR-sum checks. The grade's lock, design, bench, mutant and
+runs) under release 1.1.1's configuration, the partition through global
+placement with the floorplan check, the early sign-off runs of the
+partition, the release 1.0 top and the release 1.1.1 top, and the model,
+Vt-mix, fill-latency and IR-sum checks. The grade's lock, design, bench, mutant and
 coverage checks of both levels (the top with its three design files), its
 partition through global placement, its early runs, its own checks on
 RTL and netlists and the equivalence proofs of its changed modules against
 release 1.1's (`make equiv-1100`) run beside them in a lane of their own
 (`scripts/ci_grade.sh`). The last line counts the steps that passed.
 
-`make signoff` builds every level from a clean checkout to GDS, release 1.1's
-ECO included, and runs the three sign-off runs, the released runs on the
-patched bench, flat timing of both tops and the own checks, then does the
-same for the 1100 MHz grade. It takes hours, at the thread counts the
-records were made with (front end 4, partition back end 8, top back end
-12), since the tools repeat a result exactly only at the same count. A route
-or sign-off run of the top takes 15 to 27 GB, and two of them together do
-not fit in 47 GB.
+`make signoff` builds every level from a clean checkout to GDS, release
+1.1.1's top included, and runs the three sign-off runs, the released runs
+and the power-on runs on the patched bench, flat timing of both tops and
+the own checks, then does the same for the 1100 MHz grade. It takes hours,
+at the thread counts the records were made with (front end 4, partition
+back end 8, top back end 12), since the tools repeat a result exactly only
+at the same count. These counts are set per stage in the makefiles, so
+`THREADS` must not be given on the command line of a build, where it
+overrides them. A route or sign-off run of the top takes 15 to 27 GB, and
+two of them together do not fit in 47 GB. Release 1.1.1's ECO on release
+1.0's top (`make pe-gds`, `make pe-signoff`) stays outside `make signoff`.
 
     make -j2 -k signoff SIGNOFF_ARGS=--release   # the release build
     make flat-timing flat-timing-test            # flat timing of the top, and its self-test
