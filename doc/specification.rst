@@ -854,10 +854,12 @@ Note that 8x8 units and affine units with a large spread are limited by the
 fill port at 66 to 116 cycles per area, above the 64 of 8K120. A uni-predicted
 job sends its window in its own list's half of each beat and zeros in the
 other, so its beats carry half the data. Three horizontal columns bring the
-partition to at most 420 cycles for every kind except uni-predicted affine
-units with S = 4 and wide windows, and bi-predicted affine 16x16 jobs with
-S = 8 and windows of more than 45 fill beats, which take about 375 cycles plus
-one per beat (441 with the largest window). The run record *H_COLS
+partition to at most 420 cycles per 16x16 area for every kind except
+uni-predicted affine units with S = 4 and wide windows, and affine jobs with
+S = 8 and wide windows. An affine job with S = 8 takes about 375 cycles plus
+one per fill beat if it is 16x16, and about 183 plus one per beat if it is
+16x8 or 8x16, bi- or uni-predicted alike, so it exceeds 420 per area from 46
+and from 28 beats (441 and 440 with the largest windows). The run record *H_COLS
 Trial Synthesis* gives the partition testbench's cycles per job for its uni,
 affine and mixed cases at ``H_COLS`` 2 and 3.
 

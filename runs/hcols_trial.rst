@@ -106,16 +106,12 @@ the specification stay as planned, with these results entered beside them.
 Figures in the specification from other streams
 ===============================================
 
-The specification's Throughput section now gives, for three columns,
-bi-predicted affine 16x16 jobs with S = 8 at about 375 cycles plus one per
-fill beat of the window (441 with the largest window, over 420 from 46 beats
-on), and uni-predicted affine units with S = 4 and the smallest window at
-105 cycles per job, 420 per 16x16 area. These come from streams of 40 jobs
-of one kind, counted between the 10th and the 30th job to finish, with the
-fill and tile ports always ready. They are not runs of this record and were
-not repeated for it. The earlier sentence gave 427 to
-438 cycles for the largest windows, which came from streams of 12 and 24
-jobs, whose last jobs run faster.
+The specification's Throughput section, in the paragraph after the table
+Demand per 16x16 area, gives the cycles per job of affine jobs with S = 8 and
+of uni-predicted affine units with S = 4 at three columns. Those figures come
+from streams of 40 jobs of one kind, counted between the 10th and the 30th
+job to finish, with the fill and tile ports always ready; they are not runs
+of this record and were not repeated for it.
 
 Not run or not checked
 ======================
