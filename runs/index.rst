@@ -601,11 +601,31 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - *Release 1.1.1: PART_EN Power-On Mend*
    * - release 1.1.1 top laid out anew, built at b60fda0 (global route)
      - ``evc_inter_1_1_1``
-     - global route; detailed route started
+     - global route; detailed route started, lost with the machine
      - +13.1
      - 0
      - +5.0
      - not read
+     - not run
+     - not read
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - partition rebuilt in a clean clone of 5ef2824 (sign-off with ``--release``)
+     - ``evc_part``
+     - GDS and views; SIGNOFF PASS, 29 checks, ``record`` 15 of 15
+     - +27.6 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - not read
+     - pass
+     - 8,184 (sign-off)
+     - *Release 1.1.1: PART_EN Power-On Mend*
+   * - release 1.1.1 top laid out anew, clean clone of 5ef2824 (global route)
+     - ``evc_inter_1_1_1``
+     - global route; detailed route started
+     - +13.8
+     - 0
+     - +5.8
+     - 0
      - not run
      - not read
      - *Release 1.1.1: PART_EN Power-On Mend*

@@ -655,61 +655,65 @@ patched copy under the new configuration (``make mend-bench-released
 mend-bench mend-bench-power-on``: 16, 16 and 7 bench items), and its early
 run on the synthesis passes (``make ci-early-1-1-1``: 4 checks).
 
-The partition was rebuilt first. Its clock tree, global route and detailed
-route ran at 4 threads at first, because ``THREADS=4`` on the make command
-line overrides the back end's own 8. The clock tree and global route were
-kept, since their reports equal the record (49,854 cells at +7.3/+4.8 ps
-and 53,517 cells at +11.3/+5.6 ps). The route was stopped after 1 hour 44
-minutes in its second optimization iteration and started again at 8
-threads. From there this machine repeats run *Partition Fifth Layout*:
-the routed database reads +24.4 ps setup and +1.6 ps hold with 2 slew pins
-and 57,422 cells, the ECO repair +24.4 ps and +8.0 ps with 57,467 cells,
-and the ECO round's routed database +26.8 ps and +8.9 ps with 53,562 cells
-at the finish stage, as recorded. The route took 63 minutes and the ECO
-round's route 65 (00:17 to 04:22 UTC on 30 December for the whole
-partition, with the stopped route).
+The layout is built from a clean clone of commit 5ef2824 with an empty
+build folder (``make part-views part-gds``, then ``make mend-gds
+mend-final`` and ``make top-floorplan``, each with the make defaults: 8
+threads for the partition's back end, 12 for the top's from its clock tree
+on), on the machine of the afternoon of 30 December, which replaced the one of
+the night before.
+An earlier build of the same commits on the machine before reached the top's
+detailed route and was lost with it.
+
+The partition follows run *Partition Fifth Layout* through global route
+(49,854 cells at +7.3/+4.8 ps after the clock tree, 53,517 cells at
++11.3/+5.6 ps after global route) and parts from it in detailed route,
+where the routed database reads +25.5 ps setup and -0.2 ps hold with 2 slew
+pins and 57,422 cells (record +24.4 and +1.6). After the ECO round it
+reads +27.6 ps and +7.0 ps with 53,552 cells, against the record's +26.8
+and +8.9 with 53,562. These are the figures of the partition rebuilt on a
+new machine in the run table (row *release 1.0 rebuilt on a new machine*),
+so the rebuild gives one of two layouts depending on the machine; the
+cause was not traced. The route took 100 minutes and the ECO round's route
+97 (14:57 to 19:03 UTC for the whole partition, views and GDS included).
 
 The partition's sign-off with ``--release`` (``make part-signoff
-SIGNOFF_ARGS=--release BACKEND_THREADS=3``) gives **SIGNOFF PASS** with 29
-checks passing and ``record`` 15 of 15: setup +26.8 ps, hold +8.9 ps,
-77.3 mW, the release's figures.
+SIGNOFF_ARGS=--release BACKEND_THREADS=3``): **SIGNOFF PASS** with 29 checks
+passing and ``record`` 15 of 15: setup +27.6 ps, hold +7.0 ps, 77.3 mW. It
+ran from the working checkout on the same build folder, whose build inputs
+are those of the clone. The layout's picture is
+``runs/img/evc_part_release_1_1_1_build.png``.
 
-The new top was then built at b60fda0 by ``make mend-gds mend-final`` (12
-threads from its clock tree on, started at 04:22 UTC), and release 1.0's top floorplan by ``make
-top-floorplan`` for the ``[frozen]`` start. Release 1.0's rebuilt top on
-the machine before is given for comparison:
+The new top, on this partition:
 
 .. list-table:: The new top by stage (ps; setup at SS, hold at FF, the flow's own reports)
    :header-rows: 1
 
    * - stage
      - release 1.1.1 top
+     - the same commits, earlier build (lost)
      - release 1.0 top
-     - release 1.0 top, rebuilt before
    * - placement
+     - +7.4, +0.3, 32,734 cells
      - +1.4, +0.4, 32,715 cells
      - +6.5, +0.4, 32,632 cells
-     - +7.0, +0.8, 32,594 cells
    * - clock tree
+     - +6.3, +5.0, 38,414 cells
      - +2.3, +5.0, 37,939 cells
      - +7.5, +5.0, 37,531 cells
-     - -9.8, -25.4, 37,914 cells
    * - global route
+     - +13.8, +5.8, 39,303 cells
      - +13.1, +5.0, 38,822 cells
      - +2.2, +9.5, 38,331 cells
-     - -71.9, -10.8, 38,919 cells
 
-After placement the worst endpoints are the expander's window bounds
-(``u_expand.u_window.chroma_range_y_q[6]``, 28 levels from
-``bound_list``); after global route the expander's vector registers
-(``u_expand.u_vector.other_q[0][34]``, 23 levels). The chains are stitched
-at 1,310, 1,311, 1,310 and 1,311 stages. Stage lines are in
+After global route the worst endpoints are the expander's window registers
+(``u_expand.u_window.words0_q[7]``, 24 levels from ``sub_height_q``, and
+``chroma_range_y_q[5]``, 31 levels from ``bound_list``). The chains are
+stitched at 1,310, 1,311, 1,310 and 1,311 stages. Stage lines are in
 ``runs/excerpts/release_1_1_1_new_top.txt``.
 
-The detailed route started at 05:00 UTC on 30 December. The two ECO
-rounds, the finish, the sign-off with ``--record`` and then ``--release``,
-flat timing, the own checks, the power-on runs on the netlists and the
-hand-off have not run on this layout.
+The detailed route started at 19:44 UTC. The two ECO rounds, the finish,
+the sign-off with ``--release``, flat timing, the own checks, the power-on
+runs on the netlists and the hand-off have not run on this layout.
 
 Own checks on the second layout
 -------------------------------
@@ -741,9 +745,10 @@ release 1.0 top's sign-off report, which was not run on this machine):
 What is open
 ------------
 
-- The new top (section Fourth layout) has reached its detailed route. Its
-  ECO rounds, sign-off, flat timing, own checks, power-on runs on the
-  netlists, hand-off and a clean-clone build remain, so release 1.1.1 is
+- The new top (section Fourth layout), built from a clean clone of 5ef2824,
+  has reached its detailed route on a partition that passes sign-off with
+  ``--release``. Its ECO rounds, finish, sign-off, flat timing, own checks,
+  power-on runs on the netlists and hand-off remain, so release 1.1.1 is
   not signed off.
 - The ECO's ``goals`` fails on ``nets_rerouted`` (1,110 for the second
   layout, at most 850; 971 for the third, not signed off).

@@ -26,10 +26,17 @@ bound of 850 rerouted nets (second layout, built at 413f172: 1,110; third
 layout, built at 8fed988: 971). Its top is therefore laid out anew from the
 patched copy, around the released partition, as level `evc_inter_1_1_1` (run
 *Release 1.1.1: PART_EN Power-On Mend*, section Fourth layout). That layout
-has not finished: its partition, rebuilt on the current machine, repeats
-release 1.0's record and passes sign-off with `--release`, and the top
-reached its detailed route at setup +13.1 ps and hold +5.0 ps after global
-route (flow report, built at b60fda0). The last layout of the mend whose
+has not finished. It is built from a clean clone of 5ef2824 with an empty
+build folder: its partition passes sign-off with `--release` (SIGNOFF PASS,
+setup +27.6 ps, hold +7.0 ps), and the top reached its detailed route after
+global route at setup +13.8 ps and hold +5.8 ps with no overflow (flow
+report).
+`make signoff` (all three levels, release 1.1.1's top among them, with
+flat timing and the own checks) and `make handoff` (release 1.1.1's top
+with the released partition) build this layout and do not yet pass: the
+top's ECO rounds, finish and sign-off have not run, and release 1.0's top
+has not been rebuilt on the current machine.
+The last layout of the mend whose
 checks ran is the ECO's second layout, built at 413f172: flat timing passed
 in all eight contexts, the power-on runs passed on its netlists, its own
 checks and hand-off read-backs passed, and its sign-off with `--record`
@@ -95,10 +102,11 @@ Closed:
 
 Open:
 - Release 1.1.1 (the `PART_EN` mend) is not released. Its new top layout
-  (`evc_inter_1_1_1`) still needs its layout finished, its sign-off with
+  (`evc_inter_1_1_1`), built from a clean clone of 5ef2824 on a partition
+  that passes sign-off with `--release`, still needs its ECO rounds and
+  finish, its sign-off with
   `--release`, flat timing in all eight contexts, its own checks, the
-  power-on runs on its netlists, its hand-off read-backs and one
-  clean-clone build. Its ECO layouts failed `goals` on `nets_rerouted`
+  power-on runs on its netlists and its hand-off read-backs. Its ECO layouts failed `goals` on `nets_rerouted`
   because the detailed router moved the wires of 519 to 667 untouched start
   nets beside the new cells, most of them in one crowded spot at the south
   edge, where release 1.1 moved 356 on the released top. Routes that held
@@ -106,12 +114,14 @@ Open:
   or left violations (run record, sections Held wires, Special wires and
   Third layout). Those ECOs were built on release 1.0 as rebuilt on the
   machine of 27 to 29 December, not on the released database.
-- Release 1.0's rebuild. On the machine of 30 December the partition,
-  routed at 8 threads, repeats its record through its finish stage (setup
-  +26.8 ps, hold +8.9 ps, 53,562 cells). On the machine before, it parted
-  from its record after global route and the rebuilt top missed setup by
-  10.7 ps at `u_expand.small16_q`; why was not traced. The release 1.0 top
-  has not been rebuilt on the current machine.
+- Release 1.0's rebuild. The partition, routed at 8 threads, repeated its
+  record through its finish stage on the machine of the night of 29 to 30
+  December (setup +26.8 ps, hold +8.9 ps, 53,562 cells). On the current
+  machine, as on the one of 27 to 29 December, it parts from its record in
+  detailed route and ends at +27.6 ps and +7.0 ps with 53,552 cells; this
+  layout passes sign-off with `--release` and `record`. Why the route
+  differs by machine was not traced. The release 1.0 top has not been
+  rebuilt on the current machine.
 - Release 1.1's thin margins: hold +4.8 ps at FF on the ECO's own `aresetn`
   sample register, 807 nets rerouted against the bound of 850, and clock-pin
   slew 59.7 ps at TT against 60 ps.
