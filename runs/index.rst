@@ -619,14 +619,14 @@ names a sign-off run. Area is the standard-cell area without the SRAMs.
      - pass
      - 8,184 (sign-off)
      - *Release 1.1.1: PART_EN Power-On Mend*
-   * - release 1.1.1 top laid out anew, clean clone of 5ef2824 (global route)
+   * - release 1.1.1 top laid out anew, clean clone of 5ef2824 (routed database)
      - ``evc_inter_1_1_1``
-     - global route; detailed route started
-     - +13.8
+     - detailed route, 0 violations; overflow 0 at global route (+13.8, +5.8); ECO rounds started
+     - +9.2 (extracted)
      - 0
-     - +5.8
+     - -9.7
      - 0
-     - not run
+     - 0 (router)
      - not read
      - *Release 1.1.1: PART_EN Power-On Mend*
 

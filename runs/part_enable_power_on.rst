@@ -711,9 +711,13 @@ After global route the worst endpoints are the expander's window registers
 stitched at 1,310, 1,311, 1,310 and 1,311 stages. Stage lines are in
 ``runs/excerpts/release_1_1_1_new_top.txt``.
 
-The detailed route started at 19:44 UTC. The two ECO rounds, the finish,
-the sign-off with ``--release``, flat timing, the own checks, the power-on
-runs on the netlists and the hand-off have not run on this layout.
+The detailed route (19:44 to 20:48 UTC, 61 minutes at 12 threads) ended
+with no violation. The first ECO round's extraction reads setup +9.2 ps
+and hold -9.7 ps with 46,192 cells, fill included, before its repair. The
+two ECO rounds (which repair setup to 20 ps and hold), the finish, the
+sign-off with ``--release``, flat timing, the own checks, the power-on runs
+on the netlists and the hand-off have not run on this layout; the first
+round was stopped in its repair by the end of the session.
 
 Own checks on the second layout
 -------------------------------
@@ -746,7 +750,7 @@ What is open
 ------------
 
 - The new top (section Fourth layout), built from a clean clone of 5ef2824,
-  has reached its detailed route on a partition that passes sign-off with
+  is routed with no violation on a partition that passes sign-off with
   ``--release``. Its ECO rounds, finish, sign-off, flat timing, own checks,
   power-on runs on the netlists and hand-off remain, so release 1.1.1 is
   not signed off.

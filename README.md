@@ -28,9 +28,9 @@ patched copy, around the released partition, as level `evc_inter_1_1_1` (run
 *Release 1.1.1: PART_EN Power-On Mend*, section Fourth layout). That layout
 has not finished. It is built from a clean clone of 5ef2824 with an empty
 build folder: its partition passes sign-off with `--release` (SIGNOFF PASS,
-setup +27.6 ps, hold +7.0 ps), and the top reached its detailed route after
-global route at setup +13.8 ps and hold +5.8 ps with no overflow (flow
-report).
+setup +27.6 ps, hold +7.0 ps), and the top is routed with no violation, at
+setup +9.2 ps and hold -9.7 ps before its ECO rounds (the first round's
+extraction; +13.8 ps and +5.8 ps after global route, no overflow).
 `make signoff` (all three levels, release 1.1.1's top among them, with
 flat timing and the own checks) and `make handoff` (release 1.1.1's top
 with the released partition) build this layout and do not yet pass: the
@@ -103,8 +103,8 @@ Closed:
 Open:
 - Release 1.1.1 (the `PART_EN` mend) is not released. Its new top layout
   (`evc_inter_1_1_1`), built from a clean clone of 5ef2824 on a partition
-  that passes sign-off with `--release`, still needs its ECO rounds and
-  finish, its sign-off with
+  that passes sign-off with `--release`, is routed with no violation and still
+  needs its two ECO rounds (which repair hold) and finish, its sign-off with
   `--release`, flat timing in all eight contexts, its own checks, the
   power-on runs on its netlists and its hand-off read-backs. Its ECO layouts failed `goals` on `nets_rerouted`
   because the detailed router moved the wires of 519 to 667 untouched start
